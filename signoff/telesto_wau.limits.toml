@@ -1,0 +1,66 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "s_row_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_frame_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "m_result_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "cycles_per_result"
+value = "bench_workload_cycles / bench_workload_results"
+max = 2.0
+
+[[goal]]
+figure = "bench_round_trip_cycles"
+max = 13
