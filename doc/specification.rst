@@ -1,0 +1,1041 @@
+=========================
+Telesto-WAU specification
+=========================
+
+Telesto-WAU is the window aggregate unit of the analytics query accelerator. It takes a sorted
+window partition of up to 4,096 rows of 64-bit signed values, builds a 4-ary segment tree over it,
+and then answers one window frame per row with the SUM, MIN or MAX of the rows inside the frame.
+The tree is held in four identical bank partitions (``wau_bank``). A query partition
+(``wau_query``) splits each frame into masked group reads, sends them to the banks and combines
+the answers. The unit top (``telesto_wau``) packs incoming rows into leaf words, gathers child
+aggregates into parent words, carries the buses between the partitions and holds the APB
+registers. The core runs on ``clk`` at 1.125 GHz (889 ps) in ASAP7, and only the APB slave runs
+on ``pclk``.
+
+The ports and registers, and the outcome wherever two requests meet, are given in the Telesto-WAU
+interface. Chip-level notes are in the Telesto-WAU integration notes.
+
+Hierarchy
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - instance
+     - module
+     - placed in
+     - contains
+   * - ``u_bank0`` to ``u_bank3``
+     - ``wau_bank``
+     - bank partitions
+     - four ``fakeram_256x128`` behind ``wau_sram_sp``, the request queue
+       (``wau_bank_queue``), the build reducer (``wau_build_reduce``) and the masked read
+       reducer (``wau_read_reduce``)
+   * - ``u_query``
+     - ``wau_query``
+     - query partition
+     - frame split (``wau_frame_split``), context table (``wau_contexts``), per-bank issue
+       (``wau_issue``), combine (``wau_combine``) and the output buffer (``wau_outbuf``) with
+       one ``fakeregfile_128x64`` behind ``wau_sram_2p``
+   * - ``u_ingest``
+     - ``wau_ingest``
+     - top corner
+     - row acceptance, row count, leaf packing and the overflow rule
+   * - ``u_gather``
+     - ``wau_gather``
+     - top column
+     - aggregate alignment, partial parent words and the write bus register
+   * - ``u_s0``
+     - ``wau_station``
+     - top column
+     - station s0 between the query partition and bank 0
+   * - ``u_s2``
+     - ``wau_station``
+     - channel c2
+     - station s2 between bank 1 and bank 2
+   * - ``u_apb``
+     - ``wau_apb``
+     - top corner
+     - APB slave, clock domain crossing and the register file
+   * - ``u_reset``
+     - ``wau_reset``
+     - top corner
+     - reset synchronizer and the first reset pipeline register
+
+Shared constants (operation codes, identities, level bases, ``NUM_CONTEXTS_DEFAULT``) live in
+the package ``wau_pkg``. Clock gates, synchronizers and memories are reached only through their
+wrappers (``wau_clock_gate``, ``wau_sync``, ``wau_sram_sp``, ``wau_sram_2p``).
+
+Tree layout
+===========
+
+A partition of N rows (1 to 4,096) is stored as six levels. Level 0 holds the rows, four to a
+256-bit group word. Group g of level 0 holds rows 4g to 4g+3, and row 4g+j sits in lane j
+(bits 64j+63 to 64j). Group p of level L+1 holds the aggregates of level-L groups 4p to 4p+3 in
+lanes 0 to 3. Level 5 has a single group, the root.
+
+Group g of level L is stored in bank ``g % 4`` at word ``base[L] + g / 4``. The four children of
+any parent therefore come from the four banks, child j from bank j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups (N = 4,096)
+     - base word
+     - words per bank
+   * - 0
+     - 1,024
+     - 0
+     - 256
+   * - 1
+     - 256
+     - 256
+     - 64
+   * - 2
+     - 64
+     - 320
+     - 16
+   * - 3
+     - 16
+     - 336
+     - 4
+   * - 4
+     - 4
+     - 340
+     - 1
+   * - 5
+     - 1
+     - 341
+     - 1 (bank 0 only)
+
+Bank 0 uses 342 of its 512 words and banks 1 to 3 use 341. As an example, row 1,000 is lane 0 of
+level-0 group 250, held in bank 2 at word 62. Its ancestors are level-1 group 62 (bank 2, word
+271), level-2 group 15 (bank 3, word 323), level-3 group 3 (bank 3, word 336), level-4 group 0
+(bank 0, word 340) and the root (bank 0, word 341).
+
+Rows and children that do not exist are filled with the identity of the operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - operation
+     - identity
+   * - 0
+     - SUM, wrapping modulo 2\ :sup:`64`
+     - ``64'h0000_0000_0000_0000``
+   * - 1
+     - MIN, signed compare
+     - ``64'h7FFF_FFFF_FFFF_FFFF``
+   * - 2
+     - MAX, signed compare
+     - ``64'h8000_0000_0000_0000``
+
+Code 3 is never stored. The operation is latched from the CTRL register at the first row of
+each partition and stays fixed until that partition's query phase has ended.
+
+Build
+=====
+
+Rows arrive on ``s_row`` at one per cycle, and ``s_row_tready`` stays high through the rows of a
+partition. The ingest (``wau_ingest``) latches the operation at the first row, counts rows and
+packs row r into lane r%4 of leaf group r/4. It hands full leaf words, and the last one padded
+with identities, to the gather through a two-entry queue.
+
+The gather (``wau_gather``) owns the write bus, which carries one word a cycle with a valid per
+bank, a 9-bit word address and 256 bits of data. Its write bus register drives bank 0's west
+``wr_*`` pins directly, bank 1 sees the same write in the same cycle through bank 0's
+feedthrough, and banks 2 and 3 see it one cycle later through station s2. Each bank writes the
+word of its lane and reduces it to a 64-bit aggregate in its build reducer, which returns on the
+aggregate lanes.
+
+The gather holds one partial parent word for each of levels 1 to 5. When the aggregate of child
+3 of a group arrives, that parent word is complete and goes onto the write bus ahead of any
+waiting leaf word. After the last leaf word, the gather closes the levels in turn from 1 to 5.
+It waits until no aggregate of level L-1 is outstanding, then writes level L's partial word if it
+holds at least one child, with the missing children set to the identity. A parent word with no
+child is never issued. Level-5 aggregates are ignored. The build is complete when the root word
+has been issued on the write bus. The top then pulses ``ctl_build_done`` to the query partition
+with N, the latched operation and the overflow flag.
+
+For N = 1 the build writes six words, all in bank 0: the leaf word with row 0 and three
+identities, then one word at each of levels 1 to 5, each holding one child.
+
+Bank latencies
+--------------
+
+A bank registers all its own inputs at the pins and drives all its own outputs from registers.
+Its port-to-port latencies are fixed, with no ready signal, because a bank does not refuse a
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - path (at the bank's pins)
+     - latency
+     - registers
+   * - write (``wr_valid[0]``) to aggregate (``ag_valid[0]``)
+     - 3 cycles
+     - input register, build reducer stage 1 (lane pairs {0,1} and {2,3}), stage 2 into the
+       aggregate register
+   * - read (``rq_valid[0]``) to response (``rs_valid[0]``)
+     - 4 cycles
+     - input register, request queue output with the SRAM address sampled, SRAM data masked
+       and first reduce level, response register
+
+The write is taken into the SRAM pair selected by address bit 8 at the end of the cycle after
+it reaches the pin, and writes have priority in the request queue. A read that meets a write in
+the queue waits one cycle for each competing write, and responses leave in request order.
+
+Aggregate alignment
+-------------------
+
+The gather must see the four aggregates of one write in write order, even though banks 2 and 3
+are one station further away in each direction. It registers bank 0's west ``ag_*`` lanes at
+its input and delays lanes 0 and 1 by two more cycles. For a write on the bus in cycle t the
+aggregates line up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - write at the bank
+     - aggregate at the bank
+     - gather input register
+     - extra delay
+     - seen by the gather
+   * - 0, 1
+     - t
+     - t+3
+     - t+4
+     - 2 cycles
+     - t+6
+   * - 2, 3
+     - t+1
+     - t+4
+     - t+6 (after s2 in t+5)
+     - none
+     - t+6
+
+Without the delay, a partition of 16k+1 rows sent without gaps breaks the single partial word
+per level. For N = 17, leaf group 3 (bank 3) is written one or two cycles before leaf group 4
+(bank 0), but group 4's aggregate would arrive first and land in the level-1 word that still
+waits for group 3.
+
+Row overflow
+------------
+
+If row 4,095 arrives without TLAST, the partition is closed at that row with N = 4,096 and the
+sticky overflow bit is set. The ingest keeps ``s_row_tready`` high and discards rows up to and
+including the next TLAST, so that no row can reach a word of a higher level. This discard may
+overlap the end of the build and the query phase. The next partition's rows are accepted only
+after the query phase has ended and any row discard has finished.
+
+Query
+=====
+
+The query phase starts with the build-complete pulse. The query partition latches N, the
+operation and the overflow flag, and then takes exactly N frames. Frame k belongs to row k and
+carries the first row in bits 11:0 and the last row in bits 27:16. A frame with first > last or
+last >= N gives the identity without any read and sets the sticky range error. Otherwise the
+result is the operation over rows first to last. ``m_result_tlast`` is set on result N-1.
+
+Frame decomposition
+-------------------
+
+With a_0 = first and b_0 = last, each level L from 0 to 5 is handled while a_L <= b_L. Let
+ga = a_L >> 2 and gb = b_L >> 2. If ga equals gb, a single read of group ga with lanes
+(a_L & 3) to (b_L & 3) ends the frame. Otherwise the frame reads group ga with lanes
+(a_L & 3) to 3 and group gb with lanes 0 to (b_L & 3), and goes on with a_(L+1) = ga+1 and
+b_(L+1) = gb-1. A frame needs at most 11 reads, because level 5 has one group.
+
+For example, the workload frame of row 199 covers rows 100 to 199 and needs six reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - lanes
+     - bank
+     - word
+   * - 0
+     - 25
+     - 0 to 3
+     - 1
+     - 6
+   * - 0
+     - 49
+     - 0 to 3
+     - 1
+     - 12
+   * - 1
+     - 6
+     - 2 to 3
+     - 2
+     - 257
+   * - 1
+     - 12
+     - 0
+     - 0
+     - 259
+   * - 2
+     - 1
+     - 3
+     - 1
+     - 320
+   * - 2
+     - 2
+     - 0 to 3
+     - 2
+     - 320
+
+On the 100-row sliding SUM workload this decomposition gives 5.89 reads a frame on average and
+6 at most, or 2.94 reads a cycle across the four banks at one result per two cycles. Reads also
+bunch on one bank: the frame with N = 4,096, first 1,365 and last 3,412 puts nine of its 11 reads
+on bank 1.
+
+Query units
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - operation
+   * - ``wau_frame_split``
+     - Computes the boundary groups of all levels in two pipeline stages and then holds the frame's
+       reads with a pending bit each. A context and an output buffer slot are allocated when a
+       frame enters the pending stage, and the context's read count is set there. The split
+       moves on when none of the frame's reads is pending, and stalls while no context or no
+       output slot is free.
+   * - ``wau_contexts``
+     - ``NUM_CONTEXTS`` entries (16 by default, 12 to 24 accepted), each with its row sequence
+       number, accumulator and count of outstanding reads.
+   * - ``wau_issue``
+     - One 8-entry queue per bank that takes up to two pending reads a cycle, one read per bank
+       per cycle into the request register that drives ``rq_*``, and an in-order record per
+       bank (16 entries) with the context and a time stamp of each outstanding read. Responses
+       go straight into the response register.
+   * - ``wau_combine``
+     - Merges up to four responses a cycle into their contexts, pipelined, with forwarding for
+       back-to-back updates of one context. A context whose count reaches 0 enters the
+       completion queue and is freed.
+   * - ``wau_outbuf``
+     - Slots are allocated in sequence by a running 7-bit counter that is never reset between
+       partitions, with a valid bit and a last flag per slot in flops. A completion queue feeds
+       the single write port, the reader follows slot order, and a skid register drives
+       ``m_result_*`` directly.
+
+Banks do not stall, so the query partition accepts a response on each lane in each cycle. A
+read for bank k always leaves the query partition after the last build write for bank k has
+left the top, and both take the same stations, so the bank's request queue sees the write first.
+
+The query phase ends when all N results have been written into the output buffer, no read is
+outstanding and any frame discard has ended. Only then does the query partition pulse
+``ctl_phase_end``. It goes idle with ``s_frame_tready`` low until the next build completes.
+Results may still be waiting in the output buffer at that point, and they drain while the next
+partition is built.
+
+Frame TLAST and frame overflow
+------------------------------
+
+A frame TLAST on a frame other than N-1, or a missing TLAST on frame N-1, sets the sticky TLAST
+error and changes nothing else. The one exception follows a row overflow. When the latched
+overflow flag is set and frame N-1 comes without TLAST, the query partition keeps
+``s_frame_tready`` high and discards frames up to and including the next frame with TLAST. These
+frames give no result and set no further error bit. Without this rule, the extra frames of a
+partition of more than 4,096 rows would be taken as the next partition's frames.
+
+Read round trip
+===============
+
+The round trip is counted from the load of the request register in ``wau_issue`` to the load of
+its response register. Without contention it is 7 cycles to banks 0 and 1 and 9 cycles to banks
+2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - register loaded
+     - edge, banks 2 and 3
+     - edge, banks 0 and 1
+   * - request register in ``wau_issue``
+     - 0
+     - 0
+   * - station s0 in the top column
+     - 1
+     - 1
+   * - station s2 in channel c2
+     - 2
+     -
+   * - bank input register
+     - 3
+     - 2
+   * - request queue output, SRAM address sampled
+     - 4
+     - 3
+   * - SRAM data masked, first reduce level
+     - 5
+     - 4
+   * - bank response register
+     - 6
+     - 5
+   * - station s2
+     - 7
+     -
+   * - station s0
+     - 8
+     - 6
+   * - response register in ``wau_issue``
+     - 9
+     - 7
+
+For banks 2 and 3 the count is 2 stations out, 4 cycles in the bank (input register to response
+register) and 2 stations back, plus the response register, so 2 + 4 + 2 + 1 = 9. Banks 0 and 1
+skip s2 in both directions, giving 7. Against the limit of 13 cycles, the slowest bank leaves 4
+spare cycles for stages that placed timing may call for, such as a split of the SRAM output stage or
+a further station. ``wau_issue`` keeps the longest round trip seen, which is read from the
+ROUND_TRIP register.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - case analysis
+   * - ``func``
+     - 889 ps
+     - 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``clk`` and ``pclk`` are asynchronous to each other. ``pclk`` clocks only the APB side of
+``wau_apb``. Each path between the two domains passes a two-flop synchronizer (``wau_sync``)
+or a holding register that is stable while the other side samples it.
+
+Clock gating uses the ICG cell ``ICGx1_ASAP7_75t_R`` behind ``wau_clock_gate``, with
+``ENA = enable | ~rst_local_n`` and the test enable on ``scan_en``. The gate is therefore forced
+on while its local reset is asserted, so that a reset clears the registers behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gated registers
+   * - ``wau_bank``
+     - build reducer and read reducer data stages
+   * - ``wau_query``
+     - each context's registers
+   * - ``telesto_wau``
+     - the gather's level registers
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and released through the synchronizer in ``wau_reset``
+(flops ``u_reset.sync_q[1:0]``, asynchronous clear), whose output is ``rst_sync_n``. In test
+mode a bypass mux makes ``rst_sync_n`` follow ``rst_n``. From there one register
+(``rst_pipe_n``) feeds the ``rst_n`` port of each partition and the top's own logic. Each
+partition registers that input once more (``rst_local_n``), and all other flops in it take a
+synchronous, active-low reset from that register, so that every scan flop has a scan twin. Only
+the synchronizers and the APB side's flops (on ``presetn``) use asynchronous resets. The APB
+holding registers and the core-side read data register have no reset, so that a reset of one
+side during a handshake cannot change what the other side samples. Wide data registers whose
+valid bit is reset may also go without one.
+
+The stream handshakes cannot wait for the pipeline. ``rst_sync_n`` is therefore also taken
+unregistered as ``rst_async_n`` to the ingest and to the query partition, where it forces
+``s_row_tready``, ``s_frame_tready`` and ``m_result_tvalid`` low in the same cycle as ``rst_n``
+falls (``tready = rst_async_n & ready_q``). They stay low until the ready and valid registers
+have left their synchronous reset.
+
+This path carries a written timing exception. The assertion runs from the asynchronous input
+``rst_n`` through the synchronizer's clear pins to the three stream outputs, and straight to
+the set pins of the ``pclk``-side core-reset flag. It is bounded by a maximum delay of one ``clk`` period (889 ps)
+without clock latency and has no hold check, because it is asynchronous by design. The release
+is launched by ``sync_q[1]`` on ``clk``. It cannot change the ports, because the ready and valid
+registers stay low for two more cycles, so the path from ``sync_q`` to the three ports is bounded
+by one ``clk`` period in the same way instead of being timed against the output delay.
+
+The APB crossing has a core-in-reset flag on the ``pclk`` side. It is set asynchronously by
+``rst_n``, released through a two-flop ``pclk`` synchronizer, and then passes two ordinary
+``pclk`` flops before the APB logic uses it. The two flops resynchronize the asynchronous
+assertion. While the delayed flag is set, a waiting access completes with ``apb_pslverr`` and
+zero data and no new request is raised. In test mode the flag's capture flop is held inactive.
+
+Reset of one domain alone
+-------------------------
+
+``rst_n`` alone restarts the core empty. The ingest, gather, stations, partitions and core
+registers return to their reset values, results in the output buffer are lost, and the tree
+words in the SRAMs are left as they were but are not read before the next build overwrites
+them. The stream sources must restart at the first row of a new partition. On the APB side, an
+access in flight or started while the delayed flag is set completes with ``apb_pslverr`` and
+zero data, and a write is dropped. Once the flag has cleared, about five ``pclk`` periods after
+``rst_n`` rises, accesses complete normally again. The Telesto-WAU interface gives the exact
+rule for the first access after a core reset, under Ports in reset.
+
+``presetn`` alone restarts the APB side. ``apb_pready`` is low while ``presetn`` is low, and the
+core keeps its state, its registers and any build or query in progress. A write whose request
+the core side had already taken before ``presetn`` fell takes effect, and one whose request it
+had not yet seen is lost. A write in flight at ``presetn`` may therefore take effect or not. A
+read in flight has no effect.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must be low long enough to clear the core pipelines and to end any APB access across
+the crossing before the core side leaves reset. Counting the worst phase of each clock, the
+steps are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step after ``rst_n`` falls
+     - ``pclk`` periods
+     - ``clk`` cycles
+   * - flag capture (asynchronous set, the release synchronizer plays no part)
+     - 0
+     -
+   * - first of the two ordinary ``pclk`` flops, including the asynchronous phase
+     - 1
+     -
+   * - second flop, the flag reaches the APB logic
+     - 1
+     -
+   * - APB side completes the access with ``apb_pslverr`` and drops ``req``
+     - 1
+     -
+   * - core side's two-flop synchronizer sees ``req`` low, including the phase
+     -
+     - 3
+   * - total derived
+     - 3
+     - 3
+   * - margin for a late-resolving synchronizer stage on each side and the APB completion cycle
+     - 2
+     - 1
+   * - minimum for the crossing
+     - 5
+     - 4
+
+On the core side alone the reset needs two edges of pipeline (``rst_pipe_n``, ``rst_local_n``)
+and one edge to apply the synchronous reset behind a clock gate, plus one cycle for the phase,
+which is 4 cycles. We ask for 8, so that one more reset pipeline stage can be added if the reset
+distribution needs it without changing this figure.
+
+The minimum length of ``rst_n`` is therefore the longer of 5 ``pclk`` periods plus 4 ``clk``
+cycles and 8 ``clk`` cycles. In the ``func`` mode this is 50 + 3.6 = 53.6 ns. With both clocks at
+10 ns in the ``shift`` mode it is 90 ns.
+
+``presetn`` must be low for at least 3 ``pclk`` periods (30 ns). Its assertion clears the APB
+side asynchronously and drops ``req`` at once. Within 4 ``clk`` cycles (3.6 ns) the core side
+sees ``req`` low and drops ``ack``, so ``ack`` is already low when the APB side's ack
+synchronizer leaves reset and a stale acknowledge cannot complete the first access after it.
+The 3 periods also let all APB-side flops take the release on a ``pclk`` edge. ``presetn`` is
+released synchronously to ``pclk``.
+
+Scan
+====
+
+Scan is full scan, inserted after synthesis by the project's own scripts. A chain holds at most
+500 flops and stays inside one partition or the top, and the ``pclk`` flops form a chain of
+their own. The first stage of each synchronizer, the reset synchronizer flops and the
+``pclk``-side flag's capture flop are on no chain. ``test_mode`` bypasses the reset synchronizer
+and holds the flag's capture flop inactive, and ``scan_en`` drives the clock gates' test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops (estimate)
+     - chains
+     - flops a chain
+     - room before 500
+     - ``scan_in`` bits at the top
+   * - ``wau_bank`` (each)
+     - 1,200
+     - 4
+     - 300
+     - 67%
+     - ``[4k+3:4k]`` for bank k
+   * - ``wau_query``
+     - 4,000
+     - 12
+     - 333
+     - 50%
+     - ``[27:16]``
+   * - top, ``clk``
+     - 3,000
+     - 8
+     - 375
+     - 33%
+     - ``[35:28]``
+   * - top, ``pclk``
+     - about 100
+     - 1
+     - about 100
+     -
+     - ``[36]``
+
+This gives 4 x 4 + 12 + 8 + 1 = 37 chains. A partition's chain count is a pin count on its
+abstract and freezes with it. We therefore keep at least a third of room at each level for the
+flop count to grow. The counts rest on the flop estimates above. The first synthesis confirms them before
+any partition's pins are placed, and the measured counts are recorded in the run records
+(``runs/``). ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
+
+Floorplan
+=========
+
+The outline is a rectangle 2.5 times as wide as it is high, with all signal ports on the west
+edge. The figures below are estimates. The outline is fixed at RTL freeze from the measured
+areas and never grows after that.
+
+::
+
+    west edge (all ports)
+    +------+--+---+--+------+--+------+--+------+--+------+
+    |      |cq|   |c0|      |c1|      |c2|      |c3|      |
+    |query |  |top|  | bank |  | bank |  | bank |  | bank |
+    |      |  |col|  |  0   |  |  1   |  |  2   |  |  3   |
+    +------+  |   |  |      |  |      |  |      |  |      |
+    |corner|  |   |  |      |  |      |  |      |  |      |
+    +---------+---+--+------+--+------+--+------+--+------+
+    south edge channel (clock trunk, reset, scan, cfg_op)
+
+x is measured from the west edge and y from the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - holds
+   * - ``u_query``
+     - 0 to 34
+     - 38 to 184
+     - frames in and results out on its west side, ``rq``, ``rs`` and ``ctl`` on its east side
+   * - top corner
+     - 0 to 34
+     - 0 to 38
+     - ingest, APB, reset synchronizers
+   * - channel cq
+     - 34 to 43
+     - 10 to 184
+     - wires
+   * - top column
+     - 43 to 58
+     - 10 to 184
+     - steering, station s0, gather, write bus register
+   * - channel c0
+     - 58 to 67
+     - 10 to 184
+     - wires
+   * - ``u_bank0``
+     - 67 to 158
+     - 10 to 184
+     -
+   * - channel c1
+     - 158 to 167
+     - 10 to 184
+     - wires
+   * - ``u_bank1``
+     - 167 to 258
+     - 10 to 184
+     -
+   * - channel c2
+     - 258 to 270
+     - 10 to 184
+     - station s2
+   * - ``u_bank2``
+     - 270 to 361
+     - 10 to 184
+     -
+   * - channel c3
+     - 361 to 369
+     - 10 to 184
+     - wires
+   * - ``u_bank3``
+     - 369 to 460
+     - 10 to 184
+     -
+   * - south edge channel
+     - 34 to 460
+     - 0 to 10
+     - clock trunk, reset, scan, ``cfg_op``
+
+Area and outline
+----------------
+
+The height is set by the bank. Its two macros stack to 2 x 84.0 = 168 um, and a 6-um strip is
+left for the bank's south pins and routing, which makes 174 um. The 10-um south edge channel
+below the banks brings the unit to 184 um, and the 2.5:1 rule then gives 460 um of width.
+
+The partition outlines follow from their cell and macro areas at their target utilizations, with
+cells at 0.12 um² each as a first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um²)
+     - macro area (um²)
+     - utilization
+     - area needed (um²)
+     - outline (um)
+   * - ``wau_bank``
+     - 22,000
+     - 2,640
+     - 4 x 16.72 x 84.0 = 5,618
+     - 52%
+     - 8,258 / 0.52 = 15,881
+     - 91 x 174 (52.2%)
+   * - ``wau_query``
+     - 20,000
+     - 2,400
+     - 8.36 x 33.6 = 281
+     - 54%
+     - 2,681 / 0.54 = 4,965
+     - 34 x 146 (54.0%)
+   * - top
+     - 12,000
+     - 1,440
+     -
+     -
+     -
+     - column 15 x 174 and corner 34 x 38
+
+The bank comes out at 15,881 / 174 = 91.3 um, and we round it to 91 um. The query partition
+takes the height left above the corner, 184 - 38 = 146 um, and so 4,965 / 146 = 34.0 um of width.
+The top's cells need 1,440 um² against the 3,902 um² of column and corner (37%), with station s2
+in channel c2 and the bus buffers in the channels on top of that.
+
+The width then closes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+   * - query partition and corner
+     - 34
+   * - channel cq
+     - 9
+   * - top column
+     - 15
+   * - channels c0 and c1
+     - 9 + 9
+   * - channel c2 with station s2
+     - 12
+   * - channel c3
+     - 8
+   * - four banks
+     - 4 x 91 = 364
+   * - total
+     - 460
+
+Channels are at most 12 um wide. The width closes only because the channels that carry only
+wires are narrowed to 8 or 9 um. With 10 um for each of them the sum would be 465 um, and with
+12 um everywhere 473 um. The wire channels can be that narrow because the buses only cross
+them. The write bus pins are at equal y on both sides of a bank, so the write bus crosses
+straight. The lane-shifted buses (``ag``, ``rq``, ``rs``) must jog in the channel from the y of
+lane k+1 to that of lane k. With the pins of the lanes interleaved bit by bit, that jog is a few
+pin pitches. With each lane's pins in a block of its own, it would need hundreds of vertical
+tracks, more than a 9-um channel holds.
+
+Bank layout and pins
+--------------------
+
+A bank has its two macro columns against its west and east edges, pins facing the logic in the
+middle. The low halves (bits 127:0) are in the west column and the high halves in the east
+column, mirrored as needed. Rows under 14 um beside a macro get no taps, so the 6-um strip above
+or below each stack is blocked. The lane feedthroughs cross the bank on M6 over the macros and on
+M4 and M6 through the middle. They are buffered but not registered.
+
+Bank pins sit on the west and east edges on M4 and M6, with lane k+1 on the west side at the
+same y as lane k on the east side and ``wr_addr`` and ``wr_data`` at equal y on both sides, so
+that one master serves all four positions. ``clk``, ``rst_n``, ``cfg_op`` and the scan pins are on
+the south edge on M5. The west edge carries 845 signal pins (269 ``wr``, 260 ``ag``, 56 ``rq``,
+260 ``rs``) and the east edge 700. On M6 alone, one pin on every second track (0.128 um) gives
+174 / 0.128 = 1,359 places per edge. The west edge needs 62% of them, and M4 adds room.
+
+The query partition has its streams on its west edge, ``rq``, ``rs`` and ``ctl`` (346 pins) on
+its east edge facing the top column across channel cq, and ``clk``, ``rst_n`` and scan on its
+south edge.
+
+Routing layers
+--------------
+
+Partitions route on M1 to M6. The top routes signals on M1 to M7. The chip's own network crosses
+the whole outline on every third M7 track, and the top leaves those tracks alone. A script puts
+routing blockages on every third M7 track (a 0.192-um pitch over the 0.064-um M7 grid) across
+the whole outline, aligned to the chip's track grid. M8 and M9 carry power only.
+
+Power grid
+==========
+
+Each partition has its own grid on M1 to M6 with its supply pins on M6. The top has an M8 and
+M9 mesh over the whole outline. It reaches the partitions' M6 pins, and its own cells in the
+column, corner and channels, through via stacks that land on the unit's own M7 tracks, not on
+the tracks left to the chip.
+
+The static IR drop limit of 3% per rail is shared as 2% for the top and 1% for each partition,
+because the drops of the two levels add. At 0.63 V that is 12.6 mV for the top and 6.3 mV inside
+each partition. The analysis feeds each rail from the chip's bump sites over the unit. The chip's
+bump map is not given, and we assume each rail's bumps on a 50-um grid with 16-um pads. Each
+``fakeram_256x128`` is counted at 4 mW and the ``fakeregfile_128x64`` at 2 mW, and the logic at
+the activity of the workload run.
+
+Clock tree
+==========
+
+``clk`` enters at the west edge in the top corner. The top's tree runs as a trunk along the south
+edge channel and branches up to each bank's south-edge clock pin and to the query partition's
+clock pin beside the corner. Each branch is balanced against that partition's own insertion
+delay as its timing views give it, so that the registers of all partitions and the top's
+stations see the same mean clock arrival. This lets stations s0 and s2 meet hold into the bank
+registers at the fast corner. ``pclk`` has a small tree of its own in the top corner.
+
+Timing budgets
+==============
+
+The figures in this section are estimates from the floorplan above and are replaced by placed
+figures as soon as a placed run gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - figure
+     - value
+     - basis
+   * - period
+     - 889 ps
+     - ``clk`` in the ``func`` mode
+   * - setup uncertainty
+     - 27 ps
+     - Telesto-WAU hand-off sheet, Targets
+   * - register clock-to-output, t\ :sub:`cq`
+     - 103 ps
+     - DFFHQNx1, RVT, SS, 40-ps clock slew, 2.9 fF (ASAP7 sequential cell library, SS corner)
+   * - register setup, t\ :sub:`su`
+     - 17 ps
+     - same cell, 40-ps data and clock slews
+   * - buffered wire on M4 and M6
+     - 0.25 ps/um
+     - our assumption for repeated wires at SS
+   * - clock derate allowance
+     - 10 ps
+     - 5% of about 100 ps of launch and of capture clock path below their common point
+   * - SRAM clock-to-output
+     - 240 ps
+     - 218 ps in the typical-only view, derated by 10%
+
+The 5% OCV derate is applied late (1.05) to the launch clock path and the data path and early
+(0.95) to the capture clock path. The common part of the two clock paths is credited back, so
+the clock derate costs about 10 ps on a leg. A leg whose data delay before derating is D, counted
+from the launching clock pin to the capturing D pin, meets setup when
+
+    1.05 D + t\ :sub:`su` + 27 + 10 <= 889 ps,
+
+that is when D <= (889 - 17 - 27 - 10) / 1.05 = 795 ps.
+
+Partition port budgets
+----------------------
+
+A partition's port budgets are set for the worst position of the one bank master and hold in
+all four positions. The same rules apply to the query partition's east ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - port class
+     - budget
+     - rule
+   * - own output
+     - 222 ps
+     - from the clock at the launching register to the output pin, clock-to-output included
+       (25% of the period)
+   * - own input
+     - 222 ps
+     - from the input pin to the D pin of its register (25%)
+   * - feedthrough
+     - 178 ps
+     - from pin to pin (20%)
+
+The query partition's west ports take the unit's own port delays less the top's port buffer and
+wire. We allow the top 40 ps on the way in (the port driver and a BUFx2 into about 20 um of wire,
+derated) and 50 ps on the way out (a BUFx2 driving the 5-fF port load). The query partition is
+therefore timed with 360 + 40 = 400 ps of input delay on ``s_frame_*`` and ``m_result_tready``
+and 400 + 50 = 450 ps of output delay on ``s_frame_tready`` and ``m_result_*``. That leaves
+(889 - 400 - 17 - 27 - 10) / 1.05 = 414 ps from an input pin to its register and
+(889 - 450 - 27 - 10) / 1.05 = 383 ps from the clock to an output pin. ``m_result_*`` is driven
+straight from the skid register, which takes about 103 ps plus the wire to the pin.
+``rst_async_n`` comes from the reset synchronizer just below the partition and gets 25% of the
+period outside.
+
+Top-level legs
+--------------
+
+The register-to-register legs between the levels are listed below, with the partitions at their
+full budgets. The wire figures cover the channel crossing plus about 20 um to reach a station
+flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 or 2 to s2 about
+26 um, across c1 or c3 straight). Slack is 889 - (1.05 D + 17 + 27 + 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 8 7 7
+
+   * - leg
+     - path (ps)
+     - D
+     - 1.05 D + 54
+     - slack
+   * - s0 or write bus register to bank 0 own input
+     - t\ :sub:`cq` 103, wire 9, bank input 222
+     - 334
+     - 405
+     - 484
+   * - s0 or write bus register to bank 1 own input
+     - 103, wire 9, bank 0 feedthrough 178, c1 2, bank input 222
+     - 514
+     - 594
+     - 295
+   * - s0 or write bus register to s2
+     - 103, 9, bank 0 feedthrough 178, c1 2, bank 1 feedthrough 178, wire 7
+     - 477
+     - 555
+     - 334
+   * - s2 to bank 2 own input
+     - 103, wire 7, bank input 222
+     - 332
+     - 403
+     - 486
+   * - s2 to bank 3 own input
+     - 103, 7, bank 2 feedthrough 178, c3 2, bank input 222
+     - 512
+     - 592
+     - 297
+   * - bank 0 own output to s0 or the gather input register
+     - bank output 222, wire 9
+     - 231
+     - 297
+     - 592
+   * - bank 1 own output to s0 or the gather input register
+     - 222, c1 2, bank 0 feedthrough 178, wire 9
+     - 411
+     - 486
+     - 403
+   * - bank 2 own output to s2
+     - 222, wire 7
+     - 229
+     - 294
+     - 595
+   * - bank 3 own output to s2
+     - 222, c3 2, bank 2 feedthrough 178, wire 7
+     - 409
+     - 483
+     - 406
+   * - s2 to s0 or the gather input register
+     - 103, 7, bank 1 feedthrough 178, c1 2, bank 0 feedthrough 178, wire 9
+     - 477
+     - 555
+     - 334
+   * - query request register to s0 (``rq``), query ``ctl`` output to the top
+     - query output 222, wire 9
+     - 231
+     - 297
+     - 592
+   * - s0 to query response register (``rs``), top ``ctl`` register to the query
+     - 103, wire 9, query input 222
+     - 334
+     - 405
+     - 484
+   * - top ``cfg_op`` or reset pipeline register to bank 3
+     - 103, south channel about 420 um 105, bank input 222
+     - 430
+     - 506
+     - 383
+
+All legs pass with the estimates. The tightest internal legs are those that cross one bank
+feedthrough into a bank's own input (about 295 ps of slack), and they are the first to check in
+the placed runs.
+
+SRAM output stage
+-----------------
+
+The stage that ends at edge 5 of the round trip (numbered for banks 2 and 3) starts at the SRAM's
+240-ps clock-to-output. The mask select and the
+first reduce level (one 64-bit add, or one signed compare with its select) must fit in
+(889 - 240 - 17 - 27 - 10) / 1.05 = 567 ps, wire from the macro pins included. We expect this
+stage to need LVT or SLVT cells at SS. SLVT cells are held to at most 35% of the cells of each
+level.
+
+Verification
+============
+
+The top-level testbench (``wau_tb``) is self-checking against the reference model and is
+selected by plusargs. A run's name is its plusargs joined by commas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - 100-row sliding SUM over 4,096 rows (frame i covers rows max(0, i-99) to i), with the
+       result stream always ready, and the activity for power
+   * - ``+test=latency``
+     - single-read frames to bank 3 without contention, round trip read from ROUND_TRIP
+   * - ``+test=minmax``
+     - MIN and MAX partitions with random values including the extremes
+   * - ``+test=random +seed=1``
+     - random N, random frames, partitions back to back, random valid gaps
+   * - ``+test=backpressure``
+     - N = 100, 130 and 4,096 back to back under long backpressure, and N = 1
+   * - ``+test=errors``
+     - range errors, early, late and missing frame TLAST, CTRL write of 3, ``cfg_op`` written in
+       mid-partition, an unmapped APB address
+   * - ``+test=overflow``
+     - 4,096 rows with TLAST, then 4,100 rows without TLAST followed by a 100-row partition with
+       its own frames
+   * - ``+test=ordering``
+     - N = 17 aggregate order, nine reads in one bank, frames N-2 on bank 3 and N-1 on bank 0
+       followed at once by the next build, frames offered during the build
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-build and mid-query with all contexts busy, an access in the first
+       cycle after reset, the stream rules in reset
+   * - ``+test=apb``
+     - register access and clear behaviour across the clock domains, ``presetn`` alone in
+       mid-APB traffic
+   * - ``+test=apb_reset``
+     - ``rst_n`` asserted in each ``clk`` cycle of an APB read and of an APB write
+   * - ``+test=reset_min``
+     - ``rst_n`` and ``presetn`` at their minimum lengths, alone and together, after random
+       traffic
+
+The workload run prints ``FIGURE workload_cycles N`` (from the first frame accepted to the last
+result accepted) and ``FIGURE workload_results N``. Their ratio must be at most 2.0 cycles per
+result at 16 contexts (2.5 at 12). The latency run prints ``FIGURE round_trip_cycles N``, which
+must be at most 13. If the workload falls short, the bank's second macro pair can serve as a
+second read port, since level 0 and levels 1 to 5 sit in different pairs. Pushing a fully
+covered boundary group up to the next level would also cut the workload's reads from 5.89 to
+5.02 a frame.
