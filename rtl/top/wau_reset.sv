@@ -1,0 +1,27 @@
+// Core reset synchronizer and reset pipeline
+module wau_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n,
+  output logic rst_pipe_n
+);
+
+  logic [1:0] sync_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_q <= '0;
+    end else begin
+      sync_q <= {sync_q[0], 1'b1};
+    end
+  end
+
+  // Scan shift drives the reset straight from the pin.
+  assign rst_sync_n = test_mode ? rst_n : sync_q[1];
+
+  always_ff @(posedge clk) begin
+    rst_pipe_n <= rst_sync_n;
+  end
+
+endmodule
