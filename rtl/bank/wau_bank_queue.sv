@@ -91,6 +91,6 @@ module wau_bank_queue (
 
   // The query partition keeps reads behind the build writes, so a full queue
   // means the traffic broke that rule.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == DEPTH[2:0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == DEPTH[2:0]));
 
 endmodule

@@ -1,7 +1,7 @@
 // Shared constants and the aggregate operations
 package wau_pkg;
 
-  localparam int NUM_CONTEXTS_DEFAULT = 16;
+  localparam int NUM_CONTEXTS_DEFAULT = 12;
 
   // operation codes
   localparam logic [1:0] OP_SUM = 2'd0;

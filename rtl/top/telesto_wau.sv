@@ -156,9 +156,7 @@ module telesto_wau
   logic [3:0]   query_rs_valid;
   logic [255:0] query_rs_data;
 
-  wau_query #(
-    .NUM_CONTEXTS (NUM_CONTEXTS_DEFAULT)
-  ) u_query (
+  wau_query u_query (
     .clk                  (clk),
     .rst_n                (rst_pipe_n),
     .rst_async_n          (rst_async_n),

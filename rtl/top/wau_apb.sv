@@ -87,12 +87,10 @@ module wau_apb
     .q       (core_up_sync)
   );
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      core_up_delay_q <= '0;
-    end else begin
-      core_up_delay_q <= {core_up_delay_q[0], core_up_sync};
-    end
+  // No reset here: an APB reset must not report the core as down, and the two stages
+  // refill while the APB reset synchronizer holds the slave idle.
+  always_ff @(posedge pclk) begin
+    core_up_delay_q <= {core_up_delay_q[0], core_up_sync};
   end
 
   assign core_down = ~core_up_delay_q[1];

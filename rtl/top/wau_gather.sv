@@ -180,7 +180,7 @@ module wau_gather
       end
     end
 
-    a_no_underflow: assert property (@(posedge clk) disable iff (!rst_local_n)
+    a_no_underflow: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
       (count_down && !count_up) |-> outstanding_q[l] != 4'd0);
   end
 
@@ -326,19 +326,19 @@ module wau_gather
   assign tag_lane_q[0]  = {wr_valid[3] | wr_valid[2], wr_valid[3] | wr_valid[1]};
 
   // checks
-  a_tag_for_aggregate: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_tag_for_aggregate: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     |aligned_valid |-> tag_valid_q[TAG_DELAY] && aligned_valid == (4'b0001 << tag_lane_q[TAG_DELAY]));
 
-  a_aggregate_for_tag: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_aggregate_for_tag: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     tag_valid_q[TAG_DELAY] |-> aligned_valid[tag_lane_q[TAG_DELAY]]);
 
-  a_parent_has_child: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_parent_has_child: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     issue_parent |-> completion || |(close_select_q & holding));
 
-  a_root_not_empty: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_root_not_empty: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     (close_ready && close_select_q[4]) |-> holding[4]);
 
-  a_completion_full: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_completion_full: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     completion |-> |(arrival_select & {&level_valid[4], &level_valid[3], &level_valid[2],
                                        &level_valid[1], &level_valid[0]}));
 

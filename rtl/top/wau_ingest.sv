@@ -259,10 +259,10 @@ module wau_ingest
 
   // Parent words take the write bus first, so a leaf can wait a few cycles. Two entries
   // are enough because at most two parent words fall into any four-cycle window.
-  a_entry_free: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_entry_free: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     in_valid_q |-> !entry_full_q[write_ptr_q]);
 
-  a_take_valid: assert property (@(posedge clk) disable iff (!rst_local_n)
+  a_take_valid: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
     leaf_take |-> leaf_valid);
 
 endmodule
