@@ -1,0 +1,72 @@
+# Tool commands of the implementation flow, included by the top-level Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# Place and route
+# The stock flow runs on laypnr, which takes OpenROAD's commands and variables.
+export OPENROAD_EXE := $(LAYPNR)
+
+# Synthesis
+# The script takes its inputs from the environment. The stages folder guides equivalence.
+define synth_recipe
+	rm -rf $(BUILD)/$(1)/stages && mkdir -p $(BUILD)/$(1)
+	DESIGN_NAME=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+	SYNTH_SOURCES="$(RTL_$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
+	TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" SYNTH_MACRO_LEFS="$(call macro_lefs,$(1))" \
+	SYNTH_DONT_USE="$(call synth_dont_use,$(1))" SYNTH_BLACKBOXES="$(BLACKBOX_$(1))" \
+	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth.log || true
+endef
+
+# Flop masters that synthesis must not use: DFFHQx4 has no scan twin, scan flops come later
+# by the swap, and the partitions have no asynchronous or falling-edge flops. Only the top's
+# synchronizers and APB registers take the asynchronous DFFASRHQN.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+synth_dont_use = $(SYNTH_DONT_USE) $(if $(filter telesto_wau,$(1)),,DFFASRHQN*)
+
+# Equivalence of the placed netlist with the RTL
+# The scan outputs come off both sides and scan_en is held at 0, so the proof covers
+# the functional paths through every swapped flop.
+EQUIV_BUDGET_S ?= 900
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define equiv_recipe
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_$(1)) > $(EQUIV_DIR)/ref.log 2>&1
+	$(PYTHON) tools/strip_ports.py --port scan_out --remove-cells 'TAPCELL_*' \
+	  $(BUILD)/$(1)/placed.v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/$(1)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_CELL_LIBS) $(call macro_libs,$(1))))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: equiv_report.json" \
+	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.out 2>&1; \
+	  status=$$?; tail -5 equiv.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(1): FAIL (exit $$status)"; exit 1; fi; \
+	  echo "equivalence of $(1): PASS"
+endef
+
+# Presence of the implementation tools, for CI
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
