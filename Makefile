@@ -1,0 +1,140 @@
+# Telesto-WAU implementation: synthesis and the partition flows
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+NUM_CORES ?= 8
+PYTHON ?= python3
+BUILD := build
+PARTITIONS := wau_bank wau_query
+STAMP := flow/common/stamp.sh
+
+# Sources, the package first
+RTL_COMMON := rtl/common/wau_pkg.sv $(filter-out rtl/common/wau_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_wau_bank := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+RTL_wau_query := $(RTL_COMMON) $(sort $(wildcard rtl/query/*.sv))
+RTL_telesto_wau := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/query/*.sv))
+
+# The top is synthesized with its partitions as black boxes, which the top flow places as hard blocks
+BLACKBOX_telesto_wau := wau_bank wau_query
+
+# Constraints of the functional mode, which the flow reads
+SDC_wau_bank ?= constraints/wau_bank.func.sdc
+SDC_wau_query ?= constraints/wau_query.func.sdc
+SDC_telesto_wau ?= constraints/telesto_wau.func.sdc
+SDC_SHARED := $(sort $(wildcard constraints/common/*.tcl))
+
+# Kit macros of each partition
+MACRO_wau_bank := fakeram_256x128
+MACRO_wau_query := fakeregfile_128x64
+MACRO_COUNT_wau_bank := 4
+MACRO_COUNT_wau_query := 1
+
+# Slow-corner standard cells in the three Vt flavours, LVT first
+cell_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SYNTH_CELL_LIBS := $(call cell_libs,SS)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_libs = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACRO_$(1))))
+macro_lefs = $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(MACRO_$(1))))
+
+# Cells that the layout steps must not add. Scan flops are allowed, so that repair can size them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+include tools/tools.mk
+
+# Flow scripts by the stage that reads them
+FLOORPLAN_SCRIPTS := flow/common/settings.mk flow/common/outline.tcl flow/common/geometry.tcl \
+  flow/common/supply.tcl flow/common/pins.tcl flow/common/macros.tcl flow/common/tapcell.tcl \
+  flow/common/pdn.tcl flow/common/supply_pins.tcl flow/common/scan_common.tcl \
+  flow/common/scan_swap.tcl
+PLACE_SCRIPTS := flow/common/scan_common.tcl flow/common/scan_stitch.tcl flow/common/placed.tcl \
+  flow/common/cell_counts.py
+
+# Work folders of the stock flow
+flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
+flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
+flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
+flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(call flow_work,$(1)) \
+  SDC_FILE=$(abspath $(SDC_$(1))) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: all ci-flow
+
+all: $(addprefix place-,$(PARTITIONS))
+
+# CI: the bank through global placement, its checks, then equivalence, at a fixed thread count
+# so that runs repeat exactly
+ci-flow:
+	$(MAKE) --no-print-directory synth-wau_bank place-wau_bank check-wau_bank equiv-wau_bank NUM_CORES=8
+
+# Synthesis
+synth-%:
+	$(STAMP) $(BUILD)/$*/.stamp/synth $(BUILD)/$*/synth.v "$(call synth_dont_use,$*) $(BLACKBOX_$*)" \
+	  $(RTL_$*) $(SDC_$*) $(SDC_SHARED) tools/synth.tcl tools/tools.mk \
+	  -- $(MAKE) --no-print-directory run-synth-$*
+
+run-synth-%:
+	$(call synth_recipe,$*)
+	$(PYTHON) flow/common/cell_counts.py $(BUILD)/$*/synth.v | tee $(BUILD)/$*/synth_counts.txt
+
+# Floorplan, macros, taps, power grid and the scan swap
+floorplan-%: synth-%
+	$(STAMP) $(BUILD)/$*/.stamp/floorplan $(BUILD)/$*/floorplan.def "$(FLOW_DONT_USE)" \
+	  $(BUILD)/$*/synth.v $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(FLOORPLAN_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-floorplan-$*
+
+run-floorplan-%:
+	$(call orfs,$*) clean_floorplan clean_place
+	$(call orfs,$*) do-yosys do-1_synth do-floorplan
+	$(call orfs,$*) 2_floorplan.odb.def
+	cp $(call flow_results,$*)/2_floorplan.odb.def $(BUILD)/$*/floorplan.def
+
+# Timing-driven global placement, scan stitch, repair, and the placed reports
+place-%: floorplan-%
+	$(STAMP) $(BUILD)/$*/.stamp/place $(BUILD)/$*/placed.def "$(FLOW_DONT_USE)" \
+	  $(BUILD)/$*/floorplan.def $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(PLACE_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-place-$*
+
+run-place-%:
+	$(call orfs,$*) clean_place
+	$(call orfs,$*) do-place do-3_6_place_repair_timing
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/placed.tcl RUN_LOG_NAME_STEM=3_7_placed
+	mkdir -p $(BUILD)/$*/reports
+	cp $(addprefix $(call flow_results,$*)/,placed.odb placed.def placed.v scan_chains.txt) $(BUILD)/$*/
+	cp $(call flow_reports,$*)/placed_timing.rpt $(BUILD)/$*/reports/
+	$(PYTHON) flow/common/cell_counts.py $(BUILD)/$*/placed.v > $(BUILD)/$*/placed_counts.txt
+	head -3 $(BUILD)/$*/reports/placed_timing.rpt
+
+# CI checks on the placed design
+check-%: place-%
+	$(PYTHON) flow/common/check_placed.py --reports $(call flow_reports,$*) \
+	  --log $(call flow_logs,$*)/3_7_placed.log --macros $(MACRO_COUNT_$*)
+
+# Partition views for the top: LEF and one Liberty view per corner, each corner in its own session
+abstract-%: place-%
+	mkdir -p $(BUILD)/$*/abstract
+	for corner in WC TC BC; do \
+	  $(call orfs,$*) CORNER=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=8_abstract_$$corner; \
+	done
+	cp $(call flow_results,$*)/$*.lef $(call flow_results,$*)/$*_{slow,typical,fast}.lib $(BUILD)/$*/abstract/
+
+# Equivalence of the last netlist of the flow with the RTL
+equiv-%: EQUIV_DIR = $(realpath $(BUILD))/$*/equiv
+equiv-%: place-%
+	$(call equiv_recipe,$*)
+
+# Unit top flow, kept beside the partitions' targets
+-include flow/telesto_wau/top.mk
