@@ -110,19 +110,31 @@ def build_tree(values, op):
 
 
 def decompose(first, last):
-    """Reads of a valid frame: (level, group, bank, address, mask) in issue order."""
+    """Reads of a valid frame: (level, group, bank, address, mask) in issue order.
+
+    A boundary group that the frame covers whole is not read at its own level but taken as one
+    lane of its parent, except at the root level, which has no parent.
+    """
     reads = []
     a, b = first, last
     for level in range(LEVELS):
         if a > b:
             break
         ga, gb = a >> 2, b >> 2
+        whole_left = (a & 3) == 0
+        whole_right = (b & 3) == 3
         if ga == gb:
+            if whole_left and whole_right and level < LEVELS - 1:
+                a, b = ga, gb
+                continue
             reads.append((level, ga, lane_mask(a & 3, b & 3)))
             break
-        reads.append((level, ga, lane_mask(a & 3, 3)))
-        reads.append((level, gb, lane_mask(0, b & 3)))
-        a, b = ga + 1, gb - 1
+        if not whole_left:
+            reads.append((level, ga, lane_mask(a & 3, 3)))
+        if not whole_right:
+            reads.append((level, gb, lane_mask(0, b & 3)))
+        a = ga if whole_left else ga + 1
+        b = gb if whole_right else gb - 1
     return [(level, group) + place(level, group) + (mask,) for level, group, mask in reads]
 
 
