@@ -1,5 +1,5 @@
-# Floorplan numbers of the unit and its partitions, in um, x from the west edge and y from the south edge.
-# Plain Tcl, so tclsh, the flows and scripts/check_floorplan.py can all read it. Areas are {x0 y0 x1 y1}.
+# Floorplan numbers of the unit and its partitions, in um from the unit's south-west corner
+# This file holds plain Tcl only, because the floorplan check also reads it through tclsh.
 
 namespace eval ::geometry {
 
@@ -7,22 +7,22 @@ namespace eval ::geometry {
   variable unit_width 460.0
   variable unit_height 184.0
 
-  # Regions of the unit
+  # Regions of the unit as {x0 y0 x1 y1}
   variable region
   array set region {
-    u_query  {  0.0 38.0  34.0 184.0}
-    corner   {  0.0  0.0  34.0  38.0}
-    cq       { 34.0 10.0  43.0 184.0}
-    column   { 43.0 10.0  58.0 184.0}
-    c0       { 58.0 10.0  67.0 184.0}
-    u_bank0  { 67.0 10.0 158.0 184.0}
-    c1       {158.0 10.0 167.0 184.0}
-    u_bank1  {167.0 10.0 258.0 184.0}
-    c2       {258.0 10.0 270.0 184.0}
-    u_bank2  {270.0 10.0 361.0 184.0}
-    c3       {361.0 10.0 369.0 184.0}
-    u_bank3  {369.0 10.0 460.0 184.0}
-    south    { 34.0  0.0 460.0  10.0}
+    u_query  {  0.0 38.0  55.0 184.0}
+    corner   {  0.0  0.0  55.0  38.0}
+    cq       { 55.0 10.0  64.0 184.0}
+    column   { 64.0 10.0 137.0 184.0}
+    c0       {137.0 10.0 146.0 184.0}
+    u_bank0  {146.0 10.0 217.0 184.0}
+    c1       {217.0 10.0 226.0 184.0}
+    u_bank1  {226.0 10.0 297.0 184.0}
+    c2       {297.0 10.0 309.0 184.0}
+    u_bank2  {309.0 10.0 380.0 184.0}
+    c3       {380.0 10.0 389.0 184.0}
+    u_bank3  {389.0 10.0 460.0 184.0}
+    south    { 55.0  0.0 460.0  10.0}
   }
 
   # Where the top's own cells go
@@ -30,10 +30,10 @@ namespace eval ::geometry {
   variable wire_channels {cq c0 c1 c3}
   variable channel_max_width 12.0
 
-  # Stations fenced into their areas. A fence keeps every other cell out, so only units whose
-  # cells all keep their unit's name after synthesis (flops and their output inverters) are fenced.
-  variable unit_region
-  array set unit_region {
+  # Stations fenced into their areas. A fence also keeps every other cell out, so it suits only
+  # units whose cells keep their unit's name after synthesis, which the stations' flops do.
+  variable station_region
+  array set station_region {
     u_s0 column
     u_s2 c2
   }
@@ -43,7 +43,7 @@ namespace eval ::geometry {
   variable partition_halo 1.0
 
   # Bank partition
-  variable bank_width 91.0
+  variable bank_width 71.0
   variable bank_height 174.0
   variable bank_utilization 0.52
 
@@ -56,15 +56,15 @@ namespace eval ::geometry {
   array set sram_place {
     u_sram_lo0 { 0.0   0.0 MY}
     u_sram_lo1 { 0.0  84.0 MY}
-    u_sram_hi0 {74.28  0.0 R0}
-    u_sram_hi1 {74.28 84.0 R0}
+    u_sram_hi0 {54.28  0.0 R0}
+    u_sram_hi1 {54.28 84.0 R0}
   }
 
   # Rows this short beside a macro get no taps, so they are blocked
   variable short_row_limit 14.0
 
   # Query partition
-  variable query_width 34.0
+  variable query_width 55.0
   variable query_height 146.0
   variable query_utilization 0.54
   variable regfile_master fakeregfile_128x64
@@ -92,7 +92,7 @@ namespace eval ::geometry {
   variable v6_cut_pitch 0.078
   variable v8_cut_pitch 0.114
 
-  # Unit ports, all on the west edge. Bands are {y0 y1}.
+  # Unit ports, all on the west edge, in bands of {y0 y1}
   variable pin_layers {M4 M6}
   variable pin_band
   array set pin_band {
