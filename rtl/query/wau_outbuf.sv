@@ -287,7 +287,7 @@ module wau_outbuf #(
       fifo_count_q <= fifo_count_q + 2'(read_pending_q) - 2'(skid_load & fifo_waiting);
       if (skid_load) begin
         skid_valid_q <= fifo_waiting;
-        skid_last_q  <= fifo_head_last;
+        skid_last_q  <= fifo_waiting & fifo_head_last;
       end
     end
   end

@@ -113,11 +113,12 @@ module wau_apb
   logic [31:0] core_rdata_q;
   logic        core_error_q;
 
+  // No clear: the slave stays in reset until both stages hold the present acknowledge.
   wau_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk     (pclk),
-    .clear_n (apb_rst_n),
+    .clear_n (1'b1),
     .d       (ack_q),
     .q       (ack_sync)
   );
@@ -125,11 +126,17 @@ module wau_apb
   // A new request waits until the acknowledge of the previous one has fallen.
   assign start = (apb_state_q == APB_IDLE) & apb_psel & apb_penable & ~ack_sync;
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  // The slave's registers take a synchronous reset, so they all have scan twins. The
+  // reset still closes apb_pready at once, so no transfer completes while presetn is low.
+  logic pready_q;
+
+  assign apb_pready = pready_q & apb_rst_n;
+
+  always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state_q <= APB_IDLE;
       req_q       <= 1'b0;
-      apb_pready  <= 1'b0;
+      pready_q    <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
@@ -137,7 +144,7 @@ module wau_apb
         APB_IDLE: begin
           if (start && core_down) begin
             apb_state_q <= APB_DONE;
-            apb_pready  <= 1'b1;
+            pready_q    <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
           end else if (start) begin
@@ -149,20 +156,20 @@ module wau_apb
           if (core_down) begin
             apb_state_q <= APB_DONE;
             req_q       <= 1'b0;
-            apb_pready  <= 1'b1;
+            pready_q    <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
           end else if (ack_sync) begin
             apb_state_q <= APB_DONE;
             req_q       <= 1'b0;
-            apb_pready  <= 1'b1;
+            pready_q    <= 1'b1;
             apb_pslverr <= core_error_q;
             apb_prdata  <= core_rdata_q;
           end
         end
         default: begin
           apb_state_q <= APB_IDLE;
-          apb_pready  <= 1'b0;
+          pready_q    <= 1'b0;
         end
       endcase
     end
