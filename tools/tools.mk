@@ -70,3 +70,21 @@ check-tools:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Simulation checks: scan shift of a placed netlist, four-state reset check
+# ----------------------------------------------------------------------------
+
+POPPY ?= poppy
+SIM_THREADS ?= 2
+
+# $(1) work folder, $(2) top, $(3) macros to define, $(4) include folders, $(5) sources,
+# $(6) cell libraries (their modules are never tops). The exit status is kept in sim.status,
+# so that the caller can show the bench's own lines before it fails.
+define sim_recipe
+	mkdir -p $(1)
+	cd $(1) && $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --top $(2) $(addprefix +define+,$(3)) $(addprefix -I ,$(abspath $(4))) \
+	  $(abspath $(5)) $(addprefix -v ,$(abspath $(6))) > sim.log 2>&1 \
+	  && echo 0 > sim.status || echo $$? > sim.status
+endef
