@@ -9,6 +9,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 NUM_CORES ?= 8
 PYTHON ?= python3
+SIGNOFF ?= signoff
 BUILD := build
 PARTITIONS := wau_bank wau_query
 STAMP := flow/common/stamp.sh
@@ -48,14 +49,19 @@ macro_lefs = $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(MACRO_$(1))))
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 include tools/tools.mk
+include flow/common/checks.mk
 
 # Flow scripts by the stage that reads them
 FLOORPLAN_SCRIPTS := flow/common/settings.mk flow/common/outline.tcl flow/common/geometry.tcl \
   flow/common/supply.tcl flow/common/pins.tcl flow/common/macros.tcl flow/common/tapcell.tcl \
   flow/common/pdn.tcl flow/common/supply_pins.tcl flow/common/scan_common.tcl \
   flow/common/scan_swap.tcl
-PLACE_SCRIPTS := flow/common/scan_common.tcl flow/common/scan_stitch.tcl flow/common/placed.tcl \
-  flow/common/cell_counts.py
+PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common/scan_stitch.tcl \
+  flow/common/placed.tcl flow/common/cell_counts.py
+CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl
+ROUTE_SCRIPTS := flow/common/settings.mk
+FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
+  flow/common/run_figures.py
 
 # Work folders of the stock flow
 flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
@@ -123,13 +129,64 @@ check-%: place-%
 	$(PYTHON) flow/common/check_placed.py --reports $(call flow_reports,$*) \
 	  --log $(call flow_logs,$*)/3_7_placed.log --macros $(MACRO_COUNT_$*)
 
+# Clock tree, then timing repair against it and legalization. The tree starts from the
+# placed database with the scan chains and the repair of the placed step.
+cts-%: place-%
+	$(STAMP) $(BUILD)/$*/.stamp/cts $(call flow_results,$*)/4_cts.odb "$(FLOW_DONT_USE)" \
+	  $(BUILD)/$*/placed.def $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(CTS_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-cts-$*
+
+run-cts-%:
+	$(call orfs,$*) clean_cts
+	cp $(BUILD)/$*/placed.odb $(call flow_results,$*)/3_place.odb
+	cp $(SDC_$*) $(call flow_results,$*)/3_place.sdc
+	$(call orfs,$*) do-cts
+
+# Global route with repair, antenna repair, detailed route and fill cells
+route-%: cts-%
+	$(STAMP) $(BUILD)/$*/.stamp/route $(call flow_results,$*)/5_route.odb "$(FLOW_DONT_USE)" \
+	  $(call flow_results,$*)/4_cts.odb flow/$*/config.mk $(ROUTE_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-route-$*
+
+run-route-%:
+	$(call orfs,$*) clean_route
+	$(call orfs,$*) do-route
+
+# Final database, extraction, GDS, the hand-over files, the views and the run's figures
+final-%: route-%
+	$(STAMP) $(BUILD)/$*/.stamp/final $(BUILD)/$*/final.gds "$(FLOW_DONT_USE)" \
+	  $(call flow_results,$*)/5_route.odb $(SDC_$*) flow/$*/config.mk $(FINAL_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-final-$*
+
+run-final-%:
+	$(call orfs,$*) clean_finish
+	$(call orfs,$*) do-finish
+	$(call orfs,$*) do-gds
+	cp $(call flow_results,$*)/6_final.def $(BUILD)/$*/final.def
+	cp $(call flow_results,$*)/6_final.v $(BUILD)/$*/final.v
+	cp $(call flow_results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	$(MAKE) --no-print-directory run-abstract-$*
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=7_final_report
+	mkdir -p $(BUILD)/$*/reports
+	cp $(call flow_reports,$*)/final_timing.rpt $(BUILD)/$*/reports/
+	$(PYTHON) flow/common/cell_counts.py $(BUILD)/$*/final.v > $(BUILD)/$*/final_counts.txt
+	$(PYTHON) flow/common/run_figures.py --logs $(call flow_logs,$*) --reports $(call flow_reports,$*) \
+	  --counts $(BUILD)/$*/final_counts.txt | tee $(BUILD)/$*/reports/figures.txt
+
 # Partition views for the top: LEF and one Liberty view per corner, each corner in its own session
-abstract-%: place-%
+abstract-%: final-%
+	@ls $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_{slow,typical,fast}.lib
+
+run-abstract-%:
 	mkdir -p $(BUILD)/$*/abstract
 	for corner in WC TC BC; do \
 	  $(call orfs,$*) CORNER=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=8_abstract_$$corner; \
 	done
 	cp $(call flow_results,$*)/$*.lef $(call flow_results,$*)/$*_{slow,typical,fast}.lib $(BUILD)/$*/abstract/
+
+# Whole sign-off of a routed partition
+signoff-%: final-%
+	$(SIGNOFF) run signoff/$*.toml
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-%: EQUIV_DIR = $(realpath $(BUILD))/$*/equiv

@@ -1,0 +1,91 @@
+# Scan shift simulation and four-state reset check
+
+SCAN_LEVELS := wau_bank wau_query
+SCAN_SIM := $(BUILD)/scan_sim
+XCHECK_DIR := $(BUILD)/xcheck
+
+# The kit ships behavioural models of its RVT cells only. The preparation script maps the
+# LVT and SLVT cells of the netlist onto them.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CELL_MODEL_DIR)/empty.v
+
+MACRO_MODELS_wau_bank := sim/fakeram_256x128.sv
+MACRO_MODELS_wau_query := sim/fakeregfile_128x64.sv
+LEVEL_DEFINE_wau_bank := LEVEL_WAU_BANK
+LEVEL_DEFINE_wau_query := LEVEL_WAU_QUERY
+
+# $(1) work folder, $(2) summary name. Shows the bench's lines, then fails on a bad exit
+# status or when the summary does not report every check passed.
+define sim_verdict
+	grep -E '^($(2):|chain [0-9]+:|FAIL |note:|APB read|rst_n low)' $(1)/sim.log || true
+	status=$$(cat $(1)/sim.status); if [ "$$status" != 0 ]; then \
+	  tail -20 $(1)/sim.log; echo "$(2): simulation failed (exit $$status)"; exit 1; fi
+	grep -qE '^$(2): [0-9]+ passed, 0 failed$$' $(1)/sim.log || \
+	  { echo "$(2): no passing summary in $(1)/sim.log"; exit 1; }
+endef
+
+# $(1) level, $(2) work folder, $(3) extra options of the preparation script
+define scan_sim_run
+	rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) scripts/scan_prepare.py --netlist $(BUILD)/$(1)/placed.v \
+	  --chains $(BUILD)/$(1)/scan_chains.txt --out $(2) $(3)
+	$(call sim_recipe,$(2),scan_tb,$(LEVEL_DEFINE_$(1)),$(2),tests/scan/scan_tb.sv $(2)/netlist.v \
+	  $(MACRO_MODELS_$(1)),$(CELL_MODELS))
+endef
+
+.PHONY: $(foreach level,$(SCAN_LEVELS),scan-sim-$(level) run-scan-sim-$(level) \
+  scan-sim-bad-$(level) run-scan-sim-bad-$(level)) xcheck xcheck-bad
+
+# Scan shift of a placed partition
+$(addprefix scan-sim-,$(SCAN_LEVELS)): scan-sim-%: place-%
+	$(MAKE) --no-print-directory run-scan-sim-$*
+
+$(addprefix run-scan-sim-,$(SCAN_LEVELS)): run-scan-sim-%:
+	$(call scan_sim_run,$*,$(SCAN_SIM)/$*)
+	$(call sim_verdict,$(SCAN_SIM)/$*,scan shift)
+
+# The shift simulation must fail on chain 1 alone when one of its flops is skipped, and the
+# preparation must refuse a chain of 501 flops.
+$(addprefix scan-sim-bad-,$(SCAN_LEVELS)): scan-sim-bad-%: place-%
+	$(MAKE) --no-print-directory run-scan-sim-bad-$*
+
+$(addprefix run-scan-sim-bad-,$(SCAN_LEVELS)): run-scan-sim-bad-%:
+	$(call scan_sim_run,$*,$(SCAN_SIM)/$*_bad,--break-chain 1)
+	grep -E '^(scan shift:|chain [0-9]+:)' $(SCAN_SIM)/$*_bad/sim.log
+	test "$$(cat $(SCAN_SIM)/$*_bad/sim.status)" != 0
+	grep -qE '^chain 1: [0-9]+ flops: FAIL' $(SCAN_SIM)/$*_bad/sim.log
+	grep -qE '^scan shift: [0-9]+ passed, 1 failed$$' $(SCAN_SIM)/$*_bad/sim.log
+	awk '!/^#/ && $$1 == 0 { last = $$2 } { print } \
+	  END { for (position = last + 1; position <= 500; position++) print 0, position, "extra_" position }' \
+	  $(BUILD)/$*/scan_chains.txt > $(SCAN_SIM)/$*_bad/long_chains.txt
+	! $(PYTHON) scripts/scan_prepare.py --netlist $(BUILD)/$*/placed.v \
+	  --chains $(SCAN_SIM)/$*_bad/long_chains.txt --out $(SCAN_SIM)/$*_bad/long > $(SCAN_SIM)/$*_bad/long.txt
+	cat $(SCAN_SIM)/$*_bad/long.txt
+	grep -q 'FAIL chain 0 has 501 flops, above the limit of 500' $(SCAN_SIM)/$*_bad/long.txt
+	echo "scan-sim-bad-$*: broken chain and long chain caught"
+
+# Four-state reset check of the RTL top. The clock gate wrapper instantiates the kit's ICG
+# cell, whose model is taken from the kit.
+XCHECK_SOURCES = $(RTL_telesto_wau) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv
+XCHECK_CELLS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	rm -rf $(XCHECK_DIR)/rtl
+	$(call sim_recipe,$(XCHECK_DIR)/rtl,xcheck_tb,,,$(XCHECK_SOURCES),$(XCHECK_CELLS))
+	$(call sim_verdict,$(XCHECK_DIR)/rtl,xcheck)
+
+# The check must fail on a copy of the RTL whose ingest phase register has no reset
+XCHECK_BAD_SOURCE := rtl/top/wau_ingest.sv
+XCHECK_BAD_REGISTER := phase_q
+
+xcheck-bad:
+	rm -rf $(XCHECK_DIR)/bad
+	$(PYTHON) scripts/xcheck_mutant.py --source $(XCHECK_BAD_SOURCE) --register $(XCHECK_BAD_REGISTER) \
+	  --out $(XCHECK_DIR)/bad/$(notdir $(XCHECK_BAD_SOURCE))
+	$(call sim_recipe,$(XCHECK_DIR)/bad,xcheck_tb,,,$(filter-out $(XCHECK_BAD_SOURCE),$(XCHECK_SOURCES)) \
+	  $(XCHECK_DIR)/bad/$(notdir $(XCHECK_BAD_SOURCE)),$(XCHECK_CELLS))
+	grep -E '^(xcheck:|FAIL )' $(XCHECK_DIR)/bad/sim.log
+	test "$$(cat $(XCHECK_DIR)/bad/sim.status)" != 0
+	grep -q '^FAIL s_row_tready: unknown' $(XCHECK_DIR)/bad/sim.log
+	echo "xcheck-bad: missing reset of $(XCHECK_BAD_REGISTER) caught"

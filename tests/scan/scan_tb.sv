@@ -1,0 +1,157 @@
+// Scan shift testbench for a placed netlist
+`timescale 1ns/1ps
+
+module scan_tb;
+
+  `include "chains.svh"
+
+  localparam real PERIOD = 10.0;
+  localparam int  LEAD = 4;
+  localparam int  QUIET = 8;
+  localparam int  ALTERNATING = 16;
+  localparam int  MARGIN = 16;
+
+  // Chain c sees its walking one LEAD + c cycles into the stream, so two chains of equal length
+  // that trade places at the outputs show up as a shift.
+  localparam int PATTERN_LENGTH = LEAD + CHAIN_COUNT + QUIET + ALTERNATING;
+
+  function automatic int longest_chain();
+    int longest = 0;
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      if (CHAIN_LENGTH[chain] > longest) begin
+        longest = CHAIN_LENGTH[chain];
+      end
+    end
+    return longest;
+  endfunction
+
+  localparam int CYCLES = longest_chain() + PATTERN_LENGTH + MARGIN;
+
+  function automatic logic pattern(int chain, int index);
+    int alternating_start = LEAD + CHAIN_COUNT + QUIET;
+    if (index == LEAD + chain) begin
+      return 1'b1;
+    end
+    if (index >= alternating_start && index < alternating_start + ALTERNATING) begin
+      return 1'((index - alternating_start) % 2 == 0);
+    end
+    return 1'b0;
+  endfunction
+
+  logic                   clk = 1'b0;
+  logic                   scan_en = 1'b1;
+  logic [CHAIN_COUNT-1:0] scan_in = '0;
+  logic [CHAIN_COUNT-1:0] scan_out;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  // device under test, shift mode
+`ifdef LEVEL_WAU_BANK
+  wau_bank dut (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .cfg_op      (2'd0),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .wr_valid    (4'd0),
+    .wr_addr     (9'd0),
+    .wr_data     (256'd0),
+    .rq_valid    (4'd0),
+    .rq_addr     (36'd0),
+    .rq_mask     (16'd0),
+    .ag_valid_in (3'd0),
+    .ag_data_in  (192'd0),
+    .rs_valid_in (3'd0),
+    .rs_data_in  (192'd0)
+  );
+`elsif LEVEL_WAU_QUERY
+  wau_query dut (
+    .clk                  (clk),
+    .rst_n                (1'b1),
+    .rst_async_n          (1'b1),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .s_frame_tdata        (32'd0),
+    .s_frame_tvalid       (1'b0),
+    .s_frame_tlast        (1'b0),
+    .m_result_tready      (1'b0),
+    .rs_valid             (4'd0),
+    .rs_data              (256'd0),
+    .ctl_build_done       (1'b0),
+    .ctl_rows             (13'd0),
+    .ctl_op               (2'd0),
+    .ctl_overflow         (1'b0),
+    .ctl_clear_errors     (1'b0),
+    .ctl_clear_round_trip (1'b0)
+  );
+`else
+  initial $fatal(1, "no level given: define LEVEL_WAU_BANK or LEVEL_WAU_QUERY");
+`endif
+
+  // Every stage inverts, so scan_out shows the stream delayed by the chain length and inverted
+  // once for each flop. Before that the output shows the unknown start state and is not compared.
+  logic observed [CHAIN_COUNT][CYCLES];
+
+  initial begin
+    automatic int failed = 0;
+
+    // shift
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      scan_in[chain] = pattern(chain, 0);
+    end
+    for (int cycle = 1; cycle < CYCLES; cycle++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        observed[chain][cycle] = scan_out[chain];
+        scan_in[chain] = pattern(chain, cycle);
+      end
+    end
+
+    // compare chain by chain
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      automatic int   length = CHAIN_LENGTH[chain];
+      automatic logic invert = 1'(length % 2);
+      automatic int   mismatches = 0;
+      automatic int   first_miss = -1;
+      automatic int   seen_at = -1;
+      automatic logic seen_value = 1'bx;
+      for (int cycle = 1; cycle < CYCLES; cycle++) begin
+        if (seen_at < 0 && cycle > 1 && cycle < CYCLES - 1 && !$isunknown(observed[chain][cycle - 1])
+            && observed[chain][cycle - 1] === observed[chain][cycle + 1]
+            && observed[chain][cycle] === !observed[chain][cycle - 1]) begin
+          seen_at = cycle;
+          seen_value = observed[chain][cycle];
+        end
+        if (cycle >= length && observed[chain][cycle] !== (pattern(chain, cycle - length) ^ invert)) begin
+          mismatches++;
+          if (first_miss < 0) begin
+            first_miss = cycle;
+          end
+        end
+      end
+      if (mismatches == 0) begin
+        $display("chain %0d: %0d flops, walking one seen after %0d cycles %s: pass", chain, length,
+                 seen_at - LEAD - chain, seen_value ? "not inverted" : "inverted");
+      end else begin
+        failed++;
+        if (seen_at < 0) begin
+          $display("chain %0d: %0d flops: FAIL, walking one never seen, %0d mismatches from cycle %0d",
+                   chain, length, mismatches, first_miss);
+        end else begin
+          $display("chain %0d: %0d flops: FAIL, walking one seen after %0d cycles %s, %0d mismatches from cycle %0d",
+                   chain, length, seen_at - LEAD - chain, seen_value ? "not inverted" : "inverted",
+                   mismatches, first_miss);
+        end
+      end
+    end
+
+    $display("scan shift: %0d passed, %0d failed", CHAIN_COUNT - failed, failed);
+    if (failed > 0) begin
+      $error("scan shift: %0d of %0d chains failed", failed, CHAIN_COUNT);
+    end
+    $finish;
+  end
+
+endmodule
