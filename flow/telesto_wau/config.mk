@@ -1,0 +1,59 @@
+# Unit top telesto_wau on the asap7 platform
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+BUILD_DIR ?= $(REPO_DIR)/build
+
+export DESIGN_NAME = telesto_wau
+export DESIGN_NICKNAME = telesto_wau
+export PLATFORM = asap7
+export WORK_HOME ?= $(BUILD_DIR)/flow/telesto_wau
+
+# Floorplan numbers
+export GEOMETRY_TCL = $(REPO_DIR)/flow/common/geometry.tcl
+geometry = $(if $(1),$(shell echo 'source $(GEOMETRY_TCL); puts [set ::geometry::$(1)]' | tclsh))
+
+# Netlist, constraints and partition views
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/telesto_wau/synth.v
+export SDC_FILE ?= $(REPO_DIR)/constraints/telesto_wau.func.sdc
+export BANK_ABSTRACT_DIR ?= $(BUILD_DIR)/wau_bank/abstract
+export QUERY_ABSTRACT_DIR ?= $(BUILD_DIR)/wau_query/abstract
+export ADDITIONAL_LEFS = $(BANK_ABSTRACT_DIR)/wau_bank.lef $(QUERY_ABSTRACT_DIR)/wau_query.lef
+export ADDITIONAL_LIBS = $(BANK_ABSTRACT_DIR)/wau_bank_slow.lib $(QUERY_ABSTRACT_DIR)/wau_query_slow.lib
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+# Floorplan
+export DIE_AREA = 0 0 $(call geometry,unit_width) $(call geometry,unit_height)
+export CORE_AREA = $(DIE_AREA)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_PLACE_HALO = $(call geometry,partition_halo) $(call geometry,partition_halo)
+export MACRO_ROWS_HALO_X = $(call geometry,partition_halo)
+export MACRO_ROWS_HALO_Y = $(call geometry,partition_halo)
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/network_tracks.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = $(call geometry,pin_layers)
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -exclude bottom:*
+
+# The frame and result ports land on the query partition's own pins at the west edge, and the
+# other ports go straight into registers in the corner, so no port buffers are added.
+export DONT_BUFFER_PORTS = 1
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,71 @@
+# Unit ports, all on the west edge
+
+source $::env(GEOMETRY_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set query [$block findInst u_query]
+set query_x [lindex [$query getLocation] 0]
+
+# Frame and result ports
+# Each one is placed on top of the query partition's own pin, same layer and same shape, because
+# the partition reaches the west edge there and the port is wired to nothing else.
+set placed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set in_group 0
+  foreach pattern $::geometry::pin_group(query) {
+    if {[string match $pattern $name]} {
+      set in_group 1
+    }
+  }
+  if {!$in_group} {
+    continue
+  }
+  set found 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getInst] ne $query} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] != $query_x} {
+      utl::error FLW 7111 "Query pin [[$iterm getMTerm] getName] is not on the partition's west edge."
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+    place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+    lappend placed $name
+    set found 1
+  }
+  if {!$found} {
+    utl::error FLW 7113 "Port $name does not reach the query partition."
+  }
+}
+
+# Corner ports by group, south to north
+foreach group {clocks scan apb s_row} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $::geometry::pin_group($group) {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  lassign $::geometry::pin_band($group) y0 y1
+  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region left:$y0-$y1
+  lappend placed {*}$names
+}
+
+# Every signal port belongs to a group
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] ni $placed} {
+    utl::error FLW 7112 "Port [$bterm getName] belongs to no pin group."
+  }
+}

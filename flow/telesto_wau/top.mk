@@ -1,0 +1,49 @@
+# Unit top: floorplan and placement on the partitions' abstracts, and the floorplan checks
+
+TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl $(sort $(wildcard flow/telesto_wau/*.tcl))
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
+  $(BUILD)/$(level)/abstract/$(level)_slow.lib)
+
+# The partition views come from the partitions' own placed databases
+$(TOP_VIEWS):
+	$(MAKE) --no-print-directory abstract-$(word 2,$(subst /, ,$@))
+
+floorplan-telesto_wau: synth-telesto_wau $(TOP_VIEWS)
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/floorplan $(BUILD)/telesto_wau/floorplan.def "$(FLOW_DONT_USE)" \
+	  $(BUILD)/telesto_wau/synth.v $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-floorplan-telesto_wau
+
+place-telesto_wau: floorplan-telesto_wau
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/place $(BUILD)/telesto_wau/placed.def "$(FLOW_DONT_USE)" \
+	  $(BUILD)/telesto_wau/floorplan.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-place-telesto_wau
+
+run-place-telesto_wau:
+	$(call orfs,telesto_wau) clean_place
+	$(call orfs,telesto_wau) do-place do-3_6_place_repair_timing
+	$(call orfs,telesto_wau) run RUN_SCRIPT=$(CURDIR)/flow/telesto_wau/placed_report.tcl \
+	  RUN_LOG_NAME_STEM=3_7_placed PLACED_DIR=$(CURDIR)/$(BUILD)/telesto_wau
+	head -2 $(BUILD)/telesto_wau/reports/placed_timing.rpt
+
+# Floorplan and scan checks of a placed level
+check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/placed.def
+
+check-floorplan-telesto_wau: place-telesto_wau
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level telesto_wau --def $(BUILD)/telesto_wau/placed.def \
+	  $(foreach level,$(PARTITIONS),--lef $(BUILD)/$(level)/abstract/$(level).lef)
+
+# The check must catch every fault planted in its bad case
+check-floorplan-bad:
+	! FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level wau_bank --def tests/cases/floorplan_bad.def \
+	  > $(BUILD)/floorplan_bad.txt
+	cat $(BUILD)/floorplan_bad.txt
+	for fault in "FAIL utilization" "FAIL keep-outs: halo of u_sram_lo0" "FAIL pin sides" "FAIL pin layers" \
+	  "FAIL lane alignment" "FAIL macro orientation: u_sram_hi0" "FAIL routing layers: signal ports" \
+	  "FAIL scan chains: chain 1:" "FAIL scan chains: chain 2 runs" "FAIL scan chains: chain 3 forks"; do \
+	  grep -q "$$fault" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-bad: '$$fault' not caught"; exit 1; }; \
+	done
+	echo "check-floorplan-bad: every planted fault caught"
+
+.PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau check-floorplan-telesto_wau \
+  check-floorplan-wau_bank check-floorplan-wau_query check-floorplan-bad
