@@ -6,8 +6,9 @@ The architecture was reviewed before design work by reviewers who had no part in
 finding came with a failing case, was checked against the architecture and was fixed there, and
 no requirement was eased. DR-01 to DR-14 are the findings of that review, as kept in the design
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
-written, and each of them held. The specification carries every fix below. Bench runs are named
-as in the specification under Verification.
+written, and each of them held. DR-19 came from the first workload run of the RTL. The
+specification carries every fix below. Bench runs are named as in the specification under
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ as in the specification under Verification.
      - A ``ctl_`` group, registered at both ends, carries the build-complete pulse, N, the
        operation and the clears one way and the phase end, errors and round trip the other.
        Frames are taken only in the query phase.
-     - ``test=ordering`` (frames during the build), ``test=errors``, ``test=apb``
+     - ``+test=ordering`` (frames during the build), ``+test=errors``, ``+test=apb``
    * - DR-02
      - The write bus and the aggregate lanes of banks 2 and 3 had no station. Bank 3's
        aggregate crossed three feedthroughs (533 ps) against a 222-ps output allowance, and the
@@ -43,7 +44,7 @@ as in the specification under Verification.
      - medium
      - Per-bank issue queues of 8 entries that take 2 reads a cycle, and the split stalls when
        a frame's reads do not fit. The second macro pair is the fallback read port.
-     - ``test=workload``, cycles per result against 2.0
+     - ``+test=workload``, cycles per result against 2.0
    * - DR-04
      - Banks 2 and 3 answer two cycles later than banks 0 and 1, so one in-order record gave a
        response to the wrong context, and ending the phase on the TLAST frame's result let the
@@ -51,8 +52,8 @@ as in the specification under Verification.
      - medium
      - One in-order record per bank. The phase ends when all N results are in the output
        buffer and no read is outstanding. Round trip 7 and 9.
-     - ``test=ordering`` (frames N-2 on bank 3 and N-1 on bank 0, then the next build at once),
-       ``test=latency``
+     - ``+test=ordering`` (frames N-2 on bank 3 and N-1 on bank 0, then the next build at once),
+       ``+test=latency``
    * - DR-05
      - The output buffer had no partition boundary. With N = 100 the reader waited at slot 100
        for a row that went to slot 0, a 4,096-row partition under backpressure could collide
@@ -61,27 +62,27 @@ as in the specification under Verification.
      - medium
      - Slots allocated in sequence across partitions, a valid bit and a last flag per slot,
        and a completion queue in front of the write port.
-     - ``test=backpressure``
+     - ``+test=backpressure``
    * - DR-06
      - Registers behind a clock gate ignored the synchronous reset. A core reset with all
        contexts busy left them busy, so ``s_frame_tready`` never rose again.
      - high
      - ``wau_clock_gate`` forces its clock on while its local reset is asserted.
-     - ``test=core_reset``, four-state simulation with no control output unknown after reset
+     - ``+test=core_reset``, four-state simulation with no control output unknown after reset
    * - DR-07
      - The stream ports stayed open for up to three cycles after ``rst_n`` fell, so frames were
        taken and lost and ``m_result_tvalid`` stayed high in reset.
      - medium
      - The unregistered ``rst_async_n`` forces the readies and ``m_result_tvalid`` low at
        once, under a written timing exception.
-     - ``test=core_reset`` (stream rules in reset)
+     - ``+test=core_reset`` (stream rules in reset)
    * - DR-08
      - A core reset during an APB read could clear the read data after the acknowledge was on
        its way, so the APB side returned wrong data without an error.
      - medium
      - The ``pclk``-side core-reset flag is set asynchronously by ``rst_n`` and overrides the
        acknowledge, and the core-side read data register has no reset.
-     - ``test=apb_reset``
+     - ``+test=apb_reset``
    * - DR-09
      - With TLAST missing, row 4,096 became leaf group 1,024 and overwrote the first level-1
        word, with no error. At exactly 4,096 rows an empty level-1 partial word aliased the
@@ -89,14 +90,14 @@ as in the specification under Verification.
      - medium
      - The ingest closes the partition at row 4,095, sets the overflow bit and discards rows
        up to the next TLAST. The gather never issues a parent with no child.
-     - ``test=overflow``
+     - ``+test=overflow``
    * - DR-10
      - Only the frame TLAST ended the query phase, so a missing TLAST hung the unit and an early
        one split a partition in two.
      - medium
      - The phase takes exactly N frames. A misplaced or missing TLAST sets a sticky bit only,
        and ``m_result_tlast`` is on result N-1.
-     - ``test=errors``
+     - ``+test=errors``
    * - DR-11
      - A bank's own output could reach its pin at 667 ps, and with bank 0's feedthrough the leg
        to s0 came to 917 ps against 889, though each partition met its own budget.
@@ -124,40 +125,58 @@ as in the specification under Verification.
      - Four 93-um banks and five 12-um channels left 28 um for the query partition and the top
        column, and full-height banks left no south edge channel.
      - medium
-     - Banks of about 91 x 174 um under a 10-um south edge channel, wire channels of 8 to 9 um,
-       the query partition at 34 x 146 um above the top corner, and the strip beside each macro
-       stack blocked.
+     - Banks under a 10-um south edge channel, wire channels of 9 um, the query partition above
+       the top corner, and the strip beside each macro stack blocked. Every width is derived from
+       measured areas (banks 71 x 174 um, query partition 55 x 146 um).
      - floorplan and scan check in CI, outline derivation in the specification
    * - DR-15
      - A legal frame can put nine reads on one bank (N = 4,096, first 1,365, last 3,412), which
        never fits an 8-entry queue that must take the whole frame in one cycle, so the unit
        hangs.
      - high
-     - A pending bit per read in the split. The queues take up to 2 reads a cycle over as many
-       cycles as needed, and the context's read count is set at allocation.
-     - ``test=ordering`` (nine reads in one bank)
+     - The split holds a frame's reads in a pending stage with a pending bit each, and each bank
+       queue takes up to two of them a cycle over as many cycles as needed. The next frame enters
+       the pending stage, and takes its context and slot, only as the last reads of the frame
+       before it are taken. The context's read count is set at that allocation.
+     - ``+test=ordering`` (nine reads in bank 1)
    * - DR-16
      - At the end of a partition of 16k+1 rows sent without gaps, bank 0's aggregate of the
        last leaf group returns before bank 3's aggregate of the group before it, because s2
        adds a cycle each way, and the gather's single partial word per level is corrupted.
      - high
-     - The gather delays the aggregate lanes of banks 0 and 1 by two cycles, and closes a
-       level only when none of its children's aggregates is outstanding.
-     - ``test=ordering`` (N = 17), ``test=random``
+     - The gather delays the aggregate lanes of banks 0 and 1 by two cycles after its input
+       register and pairs each aggregate with its write's level and lane through a fixed
+       six-cycle tag line. It counts the aggregates outstanding per level and closes a level
+       only when none of the level below is outstanding.
+     - ``+test=ordering`` (every frame of N = 17), ``+test=minmax`` (N = 17, 65 and 257),
+       ``+test=random +seed=1``
    * - DR-17
      - The asynchronously set core-reset flag acted on ``apb_pready``, ``apb_pslverr`` and
        ``apb_prdata`` directly, so an aborted read could look successful.
      - medium
-     - The flag only captures the reset and passes two ordinary ``pclk`` flops before the APB
-       logic. The extra delay is counted in the minimum length of ``rst_n``.
-     - ``test=apb_reset``
+     - The flag only captures the reset. It is released through a two-flop ``pclk``
+       synchronizer and then passes two ordinary ``pclk`` flops before the APB state machine,
+       which alone drives the APB outputs from its registers. The extra delay is counted in the
+       minimum length of ``rst_n``.
+     - ``+test=apb_reset``, ``+test=reset_min``
    * - DR-18
      - After a partition of more than 4,096 rows, the extra frames were taken as the next
        partition's, which shifted the frames of every later partition.
      - medium
-     - After a row overflow, if frame 4,095 has no TLAST, frames are discarded up to and
-       including the next frame TLAST before the phase ends.
-     - ``test=overflow``
+     - The split latches the overflow flag with N. If frame 4,095 then has no TLAST, it keeps
+       ``s_frame_tready`` high and discards frames up to and including the next frame TLAST, and
+       the phase ends only after that.
+     - ``+test=overflow`` (4,100 rows without TLAST, then a 100-row partition)
+   * - DR-19
+     - The architecture's 5.0 reads a frame assumed that a boundary group covered whole is read
+       as a lane of its parent. The first RTL read such groups at their own level, 5.89 reads a
+       frame on the sliding SUM, and the workload took 2.07 cycles a result against the goal of
+       2.0.
+     - medium
+     - The split reads a covered boundary group as a lane of its parent, below the root. Level
+       L spans ceil(first / 4^L) to floor((last + 1) / 4^L) - 1, which gives 5.02 reads a frame
+       and 1.90 cycles a result at 12 contexts.
+     - ``+test=workload``
 
 Noted items
 ===========
@@ -179,11 +198,11 @@ These were noted in the review without a failing case worked through.
    * - N-02
      - ``cfg_op`` code 3 and a change in mid-partition were undefined.
      - The operation is latched per partition and code 3 is refused with ``apb_pslverr``.
-     - ``test=errors``
+     - ``+test=errors``
    * - N-03
      - Banks 1 and 2 need their unused lanes tied off.
      - Tied to 0 in the top at every position where a lane ends.
-     - four-state simulation, ``test=random``
+     - four-state simulation, ``+test=random +seed=1``
    * - N-04
      - The SRAM output stage (edge 5) needs LVT or SLVT cells.
      - No change. The stage's allowance is derived in the specification, and SLVT stays
@@ -198,5 +217,5 @@ These were noted in the review without a failing case worked through.
      - ``apb_pready`` has no time-out if ``clk`` stops.
      - No change, since APB has no time-out. The access waits until ``clk`` runs again or
        ``rst_n`` is asserted, which ends it with ``apb_pslverr``.
-     - ``test=apb_reset`` ends waiting accesses by ``rst_n``. A stopped ``clk`` is not
+     - ``+test=apb_reset`` ends waiting accesses by ``rst_n``. A stopped ``clk`` is not
        simulated.

@@ -2,11 +2,12 @@
 Telesto-WAU integration notes
 =============================
 
-Telesto-WAU is delivered as one hard block, ``telesto_wau``, which the chip places sixteen
-times beside its sort and join engines. The block is a single always-on supply domain in ASAP7
-with an outline of 460 x 184 um. That outline is an estimate until RTL freeze, when it is fixed
-from the measured areas and does not grow afterwards. Every signal pin is on the west edge. The
-ports, their timing and the registers are specified in the Telesto-WAU interface.
+Telesto-WAU is delivered as one hard block, ``telesto_wau``, which the chip places sixteen times
+beside its sort and join engines. The block is a single always-on supply domain in ASAP7 with an
+outline of 460 x 184 um, derived from the placed areas of the current RTL. The outline is fixed
+at RTL freeze from the areas measured then and does not grow afterwards. Every signal pin is on
+the west edge. The ports, their timing and the registers are specified in the Telesto-WAU
+interface.
 
 Clocks
 ======
@@ -36,14 +37,13 @@ corner in the block's Liberty views.
 Resets
 ======
 
-``rst_n`` resets the core. It may be asserted and released asynchronously, because the block
-synchronizes the release itself. ``presetn`` resets the APB side. It may be asserted
-asynchronously and must be released synchronously to ``pclk``, as an APB system normally
-does. Either reset may be asserted alone, with the outcome given in the Telesto-WAU
-specification under Reset of one domain alone, and neither needs the other at power-up. The
-minimum lengths are derived in the specification under Minimum reset lengths.
+``rst_n`` resets the core and ``presetn`` the APB side. Both may be asserted and released
+asynchronously, because the block synchronizes each release to its own clock. Either reset may
+be asserted alone, with the outcome given in the Telesto-WAU specification under Reset of one
+domain alone, and neither needs the other at power-up. The minimum lengths are derived in the
+specification under Minimum reset lengths.
 
-``test_mode`` must be 0 in functional operation, because it bypasses the reset synchronizer.
+``test_mode`` must be 0 in functional operation, because it bypasses both reset synchronizers.
 
 Port timing
 ===========

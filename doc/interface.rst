@@ -49,9 +49,9 @@ row.
    * - ``presetn``
      - in
      - 1
-     - ``pclk``
+     - none
      -
-     - asynchronous assertion, release synchronous to ``pclk``
+     - asserted and released asynchronously (the release is synchronized inside)
    * - ``scan_en``
      - in
      - 1
@@ -382,8 +382,9 @@ ROWS and ROUND_TRIP
 
 ROWS[12:0] holds N of the last completed build (1 to 4,096) and reads 0 after reset.
 ROUND_TRIP[7:0] holds the longest read round trip seen since reset or the last clear, from the
-load of the query partition's request register to the load of its response register. It
-saturates at 255. Any write to ROUND_TRIP clears it, whatever the data. Other bits of both read
+load of the query partition's request register to the load of its response register. The round
+trip is counted on 8-bit stamps modulo 256, which is exact because no read comes near 256
+cycles. Any write to ROUND_TRIP clears it, whatever the data. Other bits of both read
 as 0.
 
 Partition ports
@@ -429,7 +430,7 @@ the layout: ``wr_valid_out = wr_valid[3:1]``, ``wr_addr_out = wr_addr``,
      - 1, 4, 4
      - south
      -
-     - scan, ``scan_out`` tied to 0 for now
+     - four scan chains, stitched after synthesis (``scan_out`` is 0 in the RTL)
    * - ``wr_valid[3:0]``
      - in
      - 4
@@ -516,7 +517,7 @@ Query partition
      - in, out
      - 1, 12, 12
      - south
-     - scan, ``scan_out`` tied to 0 for now
+     - twelve scan chains, stitched after synthesis (``scan_out`` is 0 in the RTL)
    * - ``s_frame_*``, ``m_result_*``
      - as top
      - as top
@@ -585,7 +586,7 @@ Query partition
    * - ``ctl_round_trip[7:0]``
      - out
      - 8
-     - longest round trip seen, saturating
+     - longest round trip seen, in ``clk`` cycles
 
 The port budgets of both partitions are derived in the specification under Timing budgets.
 
@@ -648,8 +649,10 @@ after ``rst_n`` rises, and a row offered then is taken in the first cycle in whi
 
 On the APB side, an access whose setup phase starts more than 6 ``pclk`` periods after ``rst_n``
 rises completes normally. One that starts earlier may complete with ``apb_pslverr`` high and
-zero data, and a write is then dropped. ``apb_pready`` is low while ``presetn`` is low, and the
-first access after ``presetn`` rises completes normally.
+zero data, and a write is then dropped. ``apb_pready`` is low while ``presetn`` is low. The APB
+side leaves reset at the second ``pclk`` edge after ``presetn`` rises, and an access phase that
+starts before then waits with ``apb_pready`` low. The first access after ``presetn`` rises
+completes normally.
 
 The minimum lengths of ``rst_n`` and ``presetn`` are derived in the specification under Minimum
 reset lengths.

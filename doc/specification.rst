@@ -67,6 +67,12 @@ Shared constants (operation codes, identities, level bases, ``NUM_CONTEXTS_DEFAU
 the package ``wau_pkg``. Clock gates, synchronizers and memories are reached only through their
 wrappers (``wau_clock_gate``, ``wau_sync``, ``wau_sram_sp``, ``wau_sram_2p``).
 
+A station (``wau_station``) registers both directions of the lanes that it carries, with a reset
+on the valid bits only. Station s0 carries the four request lanes to bank 0 and the four
+response lanes back (8 valid and 308 data bits). Station s2 carries the write bus and request
+lanes 0 and 1 from bank 1 to bank 2, and aggregate and response lanes 0 and 1 back (8 valid and
+547 data bits).
+
 Tree layout
 ===========
 
@@ -187,8 +193,10 @@ request.
        and first reduce level, response register
 
 The write is taken into the SRAM pair selected by address bit 8 at the end of the cycle after
-it reaches the pin, and writes have priority in the request queue. A read that meets a write in
-the queue waits one cycle for each competing write, and responses leave in request order.
+it reaches the pin. Writes always go first in the request queue. A read that reaches the queue
+in the same cycle as a write waits in the four-entry read queue and returns one cycle late, one
+more cycle for each further write, and responses leave in request order. The input registers
+of the write word, the read address and the mask have no reset, but their valid bits do.
 
 Aggregate alignment
 -------------------
@@ -225,6 +233,13 @@ per level. For N = 17, leaf group 3 (bank 3) is written one or two cycles before
 (bank 0), but group 4's aggregate would arrive first and land in the level-1 word that still
 waits for group 3.
 
+The gather does not take the level and lane of an aggregate from the bank. When the write bus
+register is loaded, the word's level and lane enter a tag line of six registers and leave it in
+cycle t+6, beside the aligned aggregate. This fixed delay holds only because every bank returns
+its aggregate exactly 3 cycles after the write reaches it. A change to the bank's aggregate
+latency or to the stations must change the tag line with it. Assertions in the gather flag an
+aggregate that arrives without its tag, or a tag without its aggregate.
+
 Row overflow
 ------------
 
@@ -246,57 +261,66 @@ result is the operation over rows first to last. ``m_result_tlast`` is set on re
 Frame decomposition
 -------------------
 
-With a_0 = first and b_0 = last, each level L from 0 to 5 is handled while a_L <= b_L. Let
-ga = a_L >> 2 and gb = b_L >> 2. If ga equals gb, a single read of group ga with lanes
-(a_L & 3) to (b_L & 3) ends the frame. Otherwise the frame reads group ga with lanes
-(a_L & 3) to 3 and group gb with lanes 0 to (b_L & 3), and goes on with a_(L+1) = ga+1 and
-b_(L+1) = gb-1. A frame needs at most 11 reads, because level 5 has one group.
+A frame is split into masked group reads, at most two a level. A boundary group that the frame
+covers whole is not read at its own level. It is taken as one lane of its parent instead, except
+at level 5, which has no parent. We number the entries of level L in order, so that entry e is
+lane e & 3 of group e >> 2 (at level 0 the entries are the rows). The frame then needs the
+entries
 
-For example, the workload frame of row 199 covers rows 100 to 199 and needs six reads.
+    a_L = ceil(first / 4^L) to b_L = floor((last + 1) / 4^L) - 1
+
+of level L, and none of level L when a_L > b_L. We call a_L to b_L the level's span. Each span
+is one add and one shift from the frame, so stage 1 of ``wau_frame_split`` computes all six at
+once. The left group of a span is a_L >> 2 and the right group b_L >> 2. The left group is read,
+with lanes (a_L & 3) to 3, when the span starts inside it (a_L & 3 is not 0). The right group is
+read, with lanes 0 to (b_L & 3), when the span ends inside it (b_L & 3 is not 3). When both ends
+fall in one group, that group is read alone with lanes (a_L & 3) to (b_L & 3), but below level 5
+it is not read when the span covers all four of its lanes. A frame needs at most 11 reads, two
+on each of levels 0 to 4 and one on level 5.
+
+For example, the workload frame of row 199 covers rows 100 to 199 and needs four reads. At
+level 2 its span is ceil(100 / 16) = 7 to floor(200 / 16) - 1 = 11, and at level 4 it is
+ceil(100 / 256) = 1 to floor(200 / 256) - 1 = -1, which is empty.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 16 44 30
 
    * - level
-     - group
-     - lanes
-     - bank
-     - word
+     - span
+     - groups
+     - reads
    * - 0
-     - 25
-     - 0 to 3
-     - 1
-     - 6
-   * - 0
-     - 49
-     - 0 to 3
-     - 1
-     - 12
+     - 100 to 199
+     - left 25 and right 49 are both covered whole
+     - none
    * - 1
-     - 6
-     - 2 to 3
-     - 2
-     - 257
-   * - 1
-     - 12
-     - 0
-     - 0
-     - 259
+     - 25 to 49
+     - left 6 from lane 1, right 12 up to lane 1
+     - group 6, lanes 1 to 3 (bank 2, word 257), and group 12, lanes 0 and 1 (bank 0, word 259)
    * - 2
-     - 1
-     - 3
-     - 1
-     - 320
-   * - 2
-     - 2
-     - 0 to 3
-     - 2
-     - 320
+     - 7 to 11
+     - left 1 from lane 3, right 2 covered whole
+     - group 1, lane 3 (bank 1, word 320)
+   * - 3
+     - 2 to 2
+     - one group alone, lane 2 only
+     - group 0, lane 2 (bank 0, word 336)
+   * - 4
+     - 1 to -1
+     - empty
+     -
 
-On the 100-row sliding SUM workload this decomposition gives 5.89 reads a frame on average and
-6 at most, or 2.94 reads a cycle across the four banks at one result per two cycles. Reads also
-bunch on one bank: the frame with N = 4,096, first 1,365 and last 3,412 puts nine of its 11 reads
-on bank 1.
+The reads cover rows 100 to 111 and 192 to 199 (level 1), 112 to 127 (level 2) and 128 to 191
+(level 3). Level 5 has no parent, so its one group is read even when the frame covers it whole.
+The frame 0 to 4,095 of a 4,096-row partition, for example, is a single read of the root word
+with all four lanes.
+
+On the 100-row sliding SUM workload this decomposition gives 5.02 reads a frame on average and 6
+at most, or 5.02 / 2 = 2.51 reads a cycle across the four banks at one result per two cycles.
+Reads still bunch on one bank. The frame 1,365 to 3,412 of a 4,096-row partition needs 11 reads
+and puts nine of them on bank 1, so the split must be able to hand a frame's reads to a bank
+queue over several cycles.
 
 Query units
 -----------
@@ -308,14 +332,16 @@ Query units
    * - unit
      - operation
    * - ``wau_frame_split``
-     - Computes the boundary groups of all levels in two pipeline stages and then holds the frame's
-       reads with a pending bit each. A context and an output buffer slot are allocated when a
-       frame enters the pending stage, and the context's read count is set there. The split
-       moves on when none of the frame's reads is pending, and stalls while no context or no
-       output slot is free.
+     - Takes frames through an input and a holding register, computes the spans of all levels
+       in stage 1 and the masked reads in stage 2, and then holds the frame's reads with a
+       pending bit each. A frame enters the pending stage in the cycle in which the last reads
+       of the frame before it are taken, provided that a context and an output buffer slot are
+       free. It is given both there, and the context's read count is set. Each bank queue
+       takes up to two of the pending reads a cycle.
    * - ``wau_contexts``
-     - ``NUM_CONTEXTS`` entries (16 by default, 12 to 24 accepted), each with its row sequence
-       number, accumulator and count of outstanding reads.
+     - ``NUM_CONTEXTS`` entries, each with its accumulator, its count of outstanding reads and
+       its output slot, behind a clock gate per context. A range-error frame takes a context
+       too, with a count of 0 and the identity as its accumulator.
    * - ``wau_issue``
      - One 8-entry queue per bank that takes up to two pending reads a cycle, one read per bank
        per cycle into the request register that drives ``rq_*``, and an in-order record per
@@ -324,12 +350,22 @@ Query units
    * - ``wau_combine``
      - Merges up to four responses a cycle into their contexts, pipelined, with forwarding for
        back-to-back updates of one context. A context whose count reaches 0 enters the
-       completion queue and is freed.
+       completion queue.
    * - ``wau_outbuf``
      - Slots are allocated in sequence by a running 7-bit counter that is never reset between
-       partitions, with a valid bit and a last flag per slot in flops. A completion queue feeds
-       the single write port, the reader follows slot order, and a skid register drives
-       ``m_result_*`` directly.
+       partitions, with a valid bit and a last flag per slot in flops. The completion queue
+       (``NUM_CONTEXTS`` entries) takes up to five contexts a cycle, from the four combine lanes
+       and one range error, and moves one a cycle into the write register of the single write
+       port. The reader follows slot order and keeps up to four results in flight, through a
+       3-entry FIFO, to the skid register that drives ``m_result_*`` directly.
+
+A context is freed when its result moves from the completion queue to the write register,
+about one cycle after its read count reaches 0. A range-error frame enters the completion queue
+one cycle after it takes its context, so its identity result keeps its place in row order like
+any other.
+
+The round trip stamps are 8 bits wide and count modulo 256. A bank never holds a read back, so
+no read comes near 256 cycles and the difference of two stamps is the exact round trip.
 
 Banks do not stall, so the query partition accepts a response on each lane in each cycle. A
 read for bank k always leaves the query partition after the last build write for bank k has
@@ -340,6 +376,37 @@ outstanding and any frame discard has ended. Only then does the query partition 
 ``ctl_phase_end``. It goes idle with ``s_frame_tready`` low until the next build completes.
 Results may still be waiting in the output buffer at that point, and they drain while the next
 partition is built.
+
+Context count
+-------------
+
+``NUM_CONTEXTS`` is 12, set in ``wau_pkg``. The Telesto-WAU hand-off sheet, under Function,
+plans 16 contexts and accepts 12 to 24, with about 20,000 cells in the query partition. We chose
+the count from the first synthesis of the query partition and the bench's workload run on the
+current RTL. Both are kept in the run records (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - contexts
+     - query partition cells
+     - workload cycles per result
+   * - 12
+     - 23,712
+     - 1.90
+   * - 16
+     - 26,319
+     - 1.86
+   * - 24
+     - 30,662
+     - not run
+
+Twelve comes nearest the planned 20,000 cells. At 12 contexts the workload run takes 7,779
+cycles for 4,096 results, and 7,779 / 4,096 = 1.90 cycles per result is under the goal of 2.0.
+The bank queues, not the contexts, hold the split back on this workload, which is why 16
+contexts gain only 0.04. The cell counts in the table come from the query partition synthesized
+alone against a stand-in 889-ps constraint. With its own constraints it comes to 24,627 cells
+(see Area and outline).
 
 Frame TLAST and frame overflow
 ------------------------------
@@ -451,10 +518,15 @@ mode a bypass mux makes ``rst_sync_n`` follow ``rst_n``. From there one register
 (``rst_pipe_n``) feeds the ``rst_n`` port of each partition and the top's own logic. Each
 partition registers that input once more (``rst_local_n``), and all other flops in it take a
 synchronous, active-low reset from that register, so that every scan flop has a scan twin. Only
-the synchronizers and the APB side's flops (on ``presetn``) use asynchronous resets. The APB
+the synchronizers, the core-reset flag and the APB side's flops use asynchronous resets. The APB
 holding registers and the core-side read data register have no reset, so that a reset of one
 side during a handshake cannot change what the other side samples. Wide data registers whose
 valid bit is reset may also go without one.
+
+``presetn`` is asserted asynchronously and released through a two-flop ``pclk`` synchronizer
+inside ``wau_apb`` (``preset_sync_q``), whose output clears the APB side's flops. In test mode
+the synchronizer is bypassed, as for ``rst_n``. ``presetn`` can therefore be released in any
+phase of ``pclk``, and the APB side leaves reset at the second ``pclk`` edge after it rises.
 
 The stream handshakes cannot wait for the pipeline. ``rst_sync_n`` is therefore also taken
 unregistered as ``rst_async_n`` to the ingest and to the query partition, where it forces
@@ -464,17 +536,22 @@ have left their synchronous reset.
 
 This path carries a written timing exception. The assertion runs from the asynchronous input
 ``rst_n`` through the synchronizer's clear pins to the three stream outputs, and straight to
-the set pins of the ``pclk``-side core-reset flag. It is bounded by a maximum delay of one ``clk`` period (889 ps)
-without clock latency and has no hold check, because it is asynchronous by design. The release
+the clear pins of the ``pclk``-side core-reset flag. It is bounded by a maximum delay of one
+``clk`` period (889 ps) without clock latency and has no hold check, because it is asynchronous
+by design. ``presetn`` to the clear pins of the APB side is bounded in the same way. The release
 is launched by ``sync_q[1]`` on ``clk``. It cannot change the ports, because the ready and valid
 registers stay low for two more cycles, so the path from ``sync_q`` to the three ports is bounded
 by one ``clk`` period in the same way instead of being timed against the output delay.
 
-The APB crossing has a core-in-reset flag on the ``pclk`` side. It is set asynchronously by
-``rst_n``, released through a two-flop ``pclk`` synchronizer, and then passes two ordinary
-``pclk`` flops before the APB logic uses it. The two flops resynchronize the asynchronous
-assertion. While the delayed flag is set, a waiting access completes with ``apb_pslverr`` and
-zero data and no new request is raised. In test mode the flag's capture flop is held inactive.
+The APB crossing has a core-in-reset flag on the ``pclk`` side. A capture flop takes it
+asynchronously from ``rst_n`` itself, not from the synchronized reset. Its release passes a
+two-flop ``pclk`` synchronizer, whose stages ``rst_n`` clears at the same time, and then two
+ordinary ``pclk`` flops before the APB logic uses it. The two flops resynchronize the
+asynchronous assertion, so the APB logic sees the flag two ``pclk`` edges after ``rst_n`` falls.
+They have no reset, because ``presetn`` must never report the core as down, and they refill
+while the ``presetn`` synchronizer still holds the APB side. While the delayed flag is set, a
+waiting access completes with ``apb_pslverr`` and zero data and no new request is raised. In
+test mode the capture flop and its synchronizer are held released.
 
 Reset of one domain alone
 -------------------------
@@ -484,15 +561,17 @@ registers return to their reset values, results in the output buffer are lost, a
 words in the SRAMs are left as they were but are not read before the next build overwrites
 them. The stream sources must restart at the first row of a new partition. On the APB side, an
 access in flight or started while the delayed flag is set completes with ``apb_pslverr`` and
-zero data, and a write is dropped. Once the flag has cleared, about five ``pclk`` periods after
-``rst_n`` rises, accesses complete normally again. The Telesto-WAU interface gives the exact
-rule for the first access after a core reset, under Ports in reset.
+zero data, and a write is dropped. The flag clears at the fifth ``pclk`` edge after ``rst_n``
+rises (capture flop, two synchronizer stages and two ordinary flops), or at the sixth if the
+capture flop resolves late. Accesses therefore end with ``apb_pslverr`` for about 5 ``pclk``
+periods after ``rst_n`` rises, and complete normally after that. The Telesto-WAU interface gives
+the exact rule for the first access after a core reset, under Ports in reset.
 
-``presetn`` alone restarts the APB side. ``apb_pready`` is low while ``presetn`` is low, and the
-core keeps its state, its registers and any build or query in progress. A write whose request
-the core side had already taken before ``presetn`` fell takes effect, and one whose request it
-had not yet seen is lost. A write in flight at ``presetn`` may therefore take effect or not. A
-read in flight has no effect.
+``presetn`` alone restarts the APB side. ``apb_pready`` is low while ``presetn`` is low and
+until the APB side leaves reset, and the core keeps its state, its registers and any build or
+query in progress. A write whose request the core side had already taken before ``presetn`` fell
+takes effect, and one whose request it had not yet seen is lost. A write in flight at
+``presetn`` may therefore take effect or not. A read in flight has no effect.
 
 Minimum reset lengths
 ---------------------
@@ -508,7 +587,7 @@ steps are as follows.
    * - step after ``rst_n`` falls
      - ``pclk`` periods
      - ``clk`` cycles
-   * - flag capture (asynchronous set, the release synchronizer plays no part)
+   * - flag capture (asynchronous clear of the capture flop and both synchronizer stages)
      - 0
      -
    * - first of the two ordinary ``pclk`` flops, including the asynchronous phase
@@ -542,79 +621,86 @@ The minimum length of ``rst_n`` is therefore the longer of 5 ``pclk`` periods pl
 cycles and 8 ``clk`` cycles. In the ``func`` mode this is 50 + 3.6 = 53.6 ns. With both clocks at
 10 ns in the ``shift`` mode it is 90 ns.
 
-``presetn`` must be low for at least 3 ``pclk`` periods (30 ns). Its assertion clears the APB
-side asynchronously and drops ``req`` at once. Within 4 ``clk`` cycles (3.6 ns) the core side
-sees ``req`` low and drops ``ack``, so ``ack`` is already low when the APB side's ack
-synchronizer leaves reset and a stale acknowledge cannot complete the first access after it.
-The 3 periods also let all APB-side flops take the release on a ``pclk`` edge. ``presetn`` is
-released synchronously to ``pclk``.
+``presetn`` must be low for at least 3 ``pclk`` periods (30 ns). The assertion clears both
+stages of its synchronizer at once, so the APB side is reset
+and ``req`` drops without waiting for a ``pclk`` edge. Within 4 ``clk`` cycles (3.6 ns) the core
+side sees ``req`` low and drops ``ack``. The APB side's ack synchronizer stays clear until the
+APB side leaves reset, at least 30 ns plus one ``pclk`` period after the assertion, so ``ack``
+is long low by then and a stale acknowledge cannot complete the first access. With the two
+edges of the synchronizer's release, the two unreset flops of the core-reset flag also see at
+least four ``pclk`` edges before the APB side takes an access, so they hold the flag's state by
+then.
 
 Scan
 ====
 
 Scan is full scan, inserted after synthesis by the project's own scripts. A chain holds at most
 500 flops and stays inside one partition or the top, and the ``pclk`` flops form a chain of
-their own. The first stage of each synchronizer, the reset synchronizer flops and the
-``pclk``-side flag's capture flop are on no chain. ``test_mode`` bypasses the reset synchronizer
-and holds the flag's capture flop inactive, and ``scan_en`` drives the clock gates' test enable.
+their own. The first stage of each synchronizer, the flops of the ``rst_n`` and ``presetn``
+synchronizers and the ``pclk``-side flag's capture flop are on no chain. ``test_mode`` bypasses
+both reset synchronizers and holds the core-reset flag released, and ``scan_en`` drives the
+clock gates' test enable.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - flops (estimate)
+     - flops (first synthesis)
      - chains
      - flops a chain
-     - room before 500
+     - flops that still fit
      - ``scan_in`` bits at the top
    * - ``wau_bank`` (each)
-     - 1,200
+     - 736
      - 4
-     - 300
-     - 67%
+     - 184
+     - 4 x 500 - 736 = 1,264
      - ``[4k+3:4k]`` for bank k
    * - ``wau_query``
-     - 4,000
+     - 4,974
      - 12
-     - 333
-     - 50%
+     - at most 415
+     - 12 x 500 - 4,974 = 1,026
      - ``[27:16]``
    * - top, ``clk``
-     - 3,000
+     - 3,518
      - 8
-     - 375
-     - 33%
+     - at most 440
+     - 8 x 500 - 3,518 = 482
      - ``[35:28]``
    * - top, ``pclk``
-     - about 100
+     - 60
      - 1
-     - about 100
-     -
+     - 60
+     - 440
      - ``[36]``
 
-This gives 4 x 4 + 12 + 8 + 1 = 37 chains. A partition's chain count is a pin count on its
-abstract and freezes with it. We therefore keep at least a third of room at each level for the
-flop count to grow. The counts rest on the flop estimates above. The first synthesis confirms them before
-any partition's pins are placed, and the measured counts are recorded in the run records
-(``runs/``). ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
+This gives 4 x 4 + 12 + 8 + 1 = 37 chains, the count planned before synthesis. A partition's
+chain count is a pin count on its abstract and freezes with it. The first floorplan kept a
+third of room at each level. The measured counts leave the bank far more than that, but a query
+chain can grow only to 500 / 415 = 1.20 times its length and a top core chain to
+500 / 440 = 1.14 times. These counts come from the complete RTL, so only fixes can still add
+flops, and the top can take 482 more before it needs a ninth core chain. The bank and query
+chains are stitched in their placed netlists, and ``scan_out`` is tied to 0 in the RTL.
 
 Floorplan
 =========
 
 The outline is a rectangle 2.5 times as wide as it is high, with all signal ports on the west
-edge. The figures below are estimates. The outline is fixed at RTL freeze from the measured
-areas and never grows after that.
+edge. The figures below come from the placed areas measured on the current RTL. The outline is
+fixed at RTL freeze from the areas measured then and never grows after that. The flow's
+geometry settings hold every number in this section.
 
 ::
 
     west edge (all ports)
-    +------+--+---+--+------+--+------+--+------+--+------+
-    |      |cq|   |c0|      |c1|      |c2|      |c3|      |
-    |query |  |top|  | bank |  | bank |  | bank |  | bank |
-    |      |  |col|  |  0   |  |  1   |  |  2   |  |  3   |
-    +------+  |   |  |      |  |      |  |      |  |      |
-    |corner|  |   |  |      |  |      |  |      |  |      |
-    +---------+---+--+------+--+------+--+------+--+------+
+    +--------+--+---------+--+--------+--+--------+--+--------+--+--------+
+    |        |cq|         |c0|        |c1|        |c2|        |c3|        |
+    | query  |  |   top   |  |  bank  |  |  bank  |  |  bank  |  |  bank  |
+    |        |  |  column |  |   0    |  |   1    |  |   2    |  |   3    |
+    +--------+  |         |  |        |  |        |  |        |  |        |
+    | corner |  |         |  |        |  |        |  |        |  |        |
+    +-----------+---------+--+--------+--+--------+--+--------+--+--------+
     south edge channel (clock trunk, reset, scan, cfg_op)
 
 x is measured from the west edge and y from the south edge.
@@ -627,106 +713,138 @@ x is measured from the west edge and y from the south edge.
      - y (um)
      - holds
    * - ``u_query``
-     - 0 to 34
+     - 0 to 55
      - 38 to 184
      - frames in and results out on its west side, ``rq``, ``rs`` and ``ctl`` on its east side
    * - top corner
-     - 0 to 34
+     - 0 to 55
      - 0 to 38
      - ingest, APB, reset synchronizers
    * - channel cq
-     - 34 to 43
+     - 55 to 64
      - 10 to 184
      - wires
    * - top column
-     - 43 to 58
+     - 64 to 137
      - 10 to 184
      - steering, station s0, gather, write bus register
    * - channel c0
-     - 58 to 67
+     - 137 to 146
      - 10 to 184
      - wires
    * - ``u_bank0``
-     - 67 to 158
+     - 146 to 217
      - 10 to 184
      -
    * - channel c1
-     - 158 to 167
+     - 217 to 226
      - 10 to 184
      - wires
    * - ``u_bank1``
-     - 167 to 258
+     - 226 to 297
      - 10 to 184
      -
    * - channel c2
-     - 258 to 270
+     - 297 to 309
      - 10 to 184
      - station s2
    * - ``u_bank2``
-     - 270 to 361
+     - 309 to 380
      - 10 to 184
      -
    * - channel c3
-     - 361 to 369
+     - 380 to 389
      - 10 to 184
      - wires
    * - ``u_bank3``
-     - 369 to 460
+     - 389 to 460
      - 10 to 184
      -
    * - south edge channel
-     - 34 to 460
+     - 55 to 460
      - 0 to 10
      - clock trunk, reset, scan, ``cfg_op``
 
-Area and outline
-----------------
+Size
+----
 
-The height is set by the bank. Its two macros stack to 2 x 84.0 = 168 um, and a 6-um strip is
-left for the bank's south pins and routing, which makes 174 um. The 10-um south edge channel
-below the banks brings the unit to 184 um, and the 2.5:1 rule then gives 460 um of width.
-
-The partition outlines follow from their cell and macro areas at their target utilizations, with
-cells at 0.12 um² each as a first estimate.
+The first synthesis and the partitions' placed netlists give the following counts. Placed
+counts are after global placement, scan insertion and repair. The top has not been placed yet.
+The run records (``runs/``) keep these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - cell area (um²)
-     - macro area (um²)
+     - cells, synthesis
+     - flops
+     - cells, placed
+     - cells, first estimate
+   * - ``wau_bank`` (each)
+     - 5,080
+     - 736
+     - 6,940
+     - 22,000
+   * - ``wau_query``
+     - 24,627
+     - 4,974
+     - 27,623
+     - 20,000
+   * - ``telesto_wau``, own logic
+     - 9,219
+     - 3,578 (60 on ``pclk``)
+     -
+     - 12,000
+
+The bank is far below its estimate, which assumed much more logic. Its 512 words sit in the
+four macros, and its logic is little more than the 256-bit write register, two 64-bit reducers
+and the response path. Its feedthroughs are wires in the RTL and gain buffers
+only in the layout. The top's own logic is also below its estimate. The query partition is
+above it, mostly in the contexts, the combine stage and the issue queues. The unit has
+5,080 + 24,627 + 9,219 = 38,926 unique cells against the 54,000 first estimated.
+
+Area and outline
+----------------
+
+The height is set by the bank. Its two macros stack to 2 x 84.0 = 168 um in each column, and
+the blocked strip above each stack adds 6 um, which makes 174 um. The 10-um south edge channel
+below the banks brings the unit to 184 um, and the 2.5:1 ratio then gives 460 um of width.
+
+The partition outlines follow from their placed areas at their target utilizations. A placed
+area counts the cells, the tap cells and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed area (um²)
+     - macro area in it (um²)
      - utilization
      - area needed (um²)
      - outline (um)
+     - placed utilization
    * - ``wau_bank``
-     - 22,000
-     - 2,640
+     - 6,396
      - 4 x 16.72 x 84.0 = 5,618
      - 52%
-     - 8,258 / 0.52 = 15,881
-     - 91 x 174 (52.2%)
+     - 6,396 / 0.52 = 12,300
+     - 71 x 174
+     - 51.8%
    * - ``wau_query``
-     - 20,000
-     - 2,400
+     - 4,334
      - 8.36 x 33.6 = 281
      - 54%
-     - 2,681 / 0.54 = 4,965
-     - 34 x 146 (54.0%)
-   * - top
-     - 12,000
-     - 1,440
-     -
-     -
-     -
-     - column 15 x 174 and corner 34 x 38
+     - 4,334 / 0.54 = 8,026
+     - 55 x 146
+     - 54.1%
 
-The bank comes out at 15,881 / 174 = 91.3 um, and we round it to 91 um. The query partition
-takes the height left above the corner, 184 - 38 = 146 um, and so 4,965 / 146 = 34.0 um of width.
-The top's cells need 1,440 um² against the 3,902 um² of column and corner (37%), with station s2
-in channel c2 and the bus buffers in the channels on top of that.
+The bank comes out at 12,300 / 174 = 70.7 um, and we round it up to 71 um. The query partition
+takes the height left above the corner, 184 - 38 = 146 um, and so 8,026 / 146 = 55.0 um of
+width. The placed utilization is taken over the rows that the placer builds inside each outline,
+12,338 um² in the bank and 8,015 um² in the query partition, so 6,396 / 12,338 = 51.8% and
+4,334 / 8,015 = 54.1%.
 
-The width then closes as follows.
+The width then closes as follows, and the top column takes what the 2.5:1 ratio leaves.
 
 .. list-table::
    :header-rows: 1
@@ -734,30 +852,30 @@ The width then closes as follows.
    * - item
      - width (um)
    * - query partition and corner
-     - 34
+     - 55
    * - channel cq
      - 9
-   * - top column
-     - 15
    * - channels c0 and c1
      - 9 + 9
    * - channel c2 with station s2
      - 12
    * - channel c3
-     - 8
+     - 9
    * - four banks
-     - 4 x 91 = 364
-   * - total
-     - 460
+     - 4 x 71 = 284
+   * - top column
+     - 460 - 55 - (9 + 9 + 9 + 12 + 9) - 284 = 73
 
-Channels are at most 12 um wide. The width closes only because the channels that carry only
-wires are narrowed to 8 or 9 um. With 10 um for each of them the sum would be 465 um, and with
-12 um everywhere 473 um. The wire channels can be that narrow because the buses only cross
-them. The write bus pins are at equal y on both sides of a bank, so the write bus crosses
-straight. The lane-shifted buses (``ag``, ``rq``, ``rs``) must jog in the channel from the y of
-lane k+1 to that of lane k. With the pins of the lanes interleaved bit by bit, that jog is a few
-pin pitches. With each lane's pins in a block of its own, it would need hundreds of vertical
-tracks, more than a 9-um channel holds.
+The top's own cells take 1,547 um² in synthesis against 73 x 174 + 55 x 38 = 12,702 + 2,090 =
+14,792 um² of column and corner, about 10%. That leaves ample room for the port and bus buffers,
+with station s2 in channel c2 on top of that.
+
+Channels are at most 12 um wide, and those that carry only wires are 9 um. They can be that
+narrow because the buses only cross them. The write bus pins are at equal y on both sides of a
+bank, so the write bus crosses straight. The lane-shifted buses (``ag``, ``rq``, ``rs``) must jog
+in the channel from the y of lane k+1 to that of lane k. With the pins of the lanes interleaved
+bit by bit, that jog is a few pin pitches. With each lane's pins in a block of its own, it would
+need hundreds of vertical tracks, more than a 9-um channel holds.
 
 Bank layout and pins
 --------------------
@@ -895,9 +1013,11 @@ Top-level legs
 --------------
 
 The register-to-register legs between the levels are listed below, with the partitions at their
-full budgets. The wire figures cover the channel crossing plus about 20 um to reach a station
-flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 or 2 to s2 about
-26 um, across c1 or c3 straight). Slack is 889 - (1.05 D + 17 + 27 + 10).
+full budgets. The wire figures cover the channel crossing plus the way to a station flop from
+the pins. Station s0 and the gather sit in the middle of the 73-um top column, so the query's
+east pins to s0 and s0 to bank 0 are each about 9 + 36.5 = 45.5 um (11 ps). Bank 1 or 2 to s2
+is about 26 um (7 ps), and c1 or c3 is crossed straight (9 um, 2 ps). Slack is
+889 - (1.05 D + 17 + 27 + 10).
 
 .. list-table::
    :header-rows: 1
@@ -909,20 +1029,20 @@ flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 o
      - 1.05 D + 54
      - slack
    * - s0 or write bus register to bank 0 own input
-     - t\ :sub:`cq` 103, wire 9, bank input 222
-     - 334
-     - 405
-     - 484
+     - t\ :sub:`cq` 103, wire 11, bank input 222
+     - 336
+     - 407
+     - 482
    * - s0 or write bus register to bank 1 own input
-     - 103, wire 9, bank 0 feedthrough 178, c1 2, bank input 222
-     - 514
-     - 594
-     - 295
+     - 103, wire 11, bank 0 feedthrough 178, c1 2, bank input 222
+     - 516
+     - 596
+     - 293
    * - s0 or write bus register to s2
-     - 103, 9, bank 0 feedthrough 178, c1 2, bank 1 feedthrough 178, wire 7
-     - 477
-     - 555
-     - 334
+     - 103, 11, bank 0 feedthrough 178, c1 2, bank 1 feedthrough 178, wire 7
+     - 479
+     - 557
+     - 332
    * - s2 to bank 2 own input
      - 103, wire 7, bank input 222
      - 332
@@ -934,15 +1054,15 @@ flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 o
      - 592
      - 297
    * - bank 0 own output to s0 or the gather input register
-     - bank output 222, wire 9
-     - 231
-     - 297
-     - 592
+     - bank output 222, wire 11
+     - 233
+     - 299
+     - 590
    * - bank 1 own output to s0 or the gather input register
-     - 222, c1 2, bank 0 feedthrough 178, wire 9
-     - 411
-     - 486
-     - 403
+     - 222, c1 2, bank 0 feedthrough 178, wire 11
+     - 413
+     - 488
+     - 401
    * - bank 2 own output to s2
      - 222, wire 7
      - 229
@@ -954,20 +1074,20 @@ flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 o
      - 483
      - 406
    * - s2 to s0 or the gather input register
-     - 103, 7, bank 1 feedthrough 178, c1 2, bank 0 feedthrough 178, wire 9
-     - 477
-     - 555
-     - 334
+     - 103, 7, bank 1 feedthrough 178, c1 2, bank 0 feedthrough 178, wire 11
+     - 479
+     - 557
+     - 332
    * - query request register to s0 (``rq``), query ``ctl`` output to the top
-     - query output 222, wire 9
-     - 231
-     - 297
-     - 592
+     - query output 222, wire 11
+     - 233
+     - 299
+     - 590
    * - s0 to query response register (``rs``), top ``ctl`` register to the query
-     - 103, wire 9, query input 222
-     - 334
-     - 405
-     - 484
+     - 103, wire 11, query input 222
+     - 336
+     - 407
+     - 482
    * - top ``cfg_op`` or reset pipeline register to bank 3
      - 103, south channel about 420 um 105, bank input 222
      - 430
@@ -975,7 +1095,7 @@ flop from the pins (query east pins to s0 and s0 to bank 0 about 36 um, bank 1 o
      - 383
 
 All legs pass with the estimates. The tightest internal legs are those that cross one bank
-feedthrough into a bank's own input (about 295 ps of slack), and they are the first to check in
+feedthrough into a bank's own input (293 and 297 ps of slack), and they are the first to check in
 the placed runs.
 
 SRAM output stage
@@ -1034,8 +1154,7 @@ selected by plusargs. A run's name is its plusargs joined by commas.
 
 The workload run prints ``FIGURE workload_cycles N`` (from the first frame accepted to the last
 result accepted) and ``FIGURE workload_results N``. Their ratio must be at most 2.0 cycles per
-result at 16 contexts (2.5 at 12). The latency run prints ``FIGURE round_trip_cycles N``, which
-must be at most 13. If the workload falls short, the bank's second macro pair can serve as a
-second read port, since level 0 and levels 1 to 5 sit in different pairs. Pushing a fully
-covered boundary group up to the next level would also cut the workload's reads from 5.89 to
-5.02 a frame.
+result. The latency run prints ``FIGURE round_trip_cycles N``, which must be at most 13. The
+measured workload figure is given under Context count. If a later change pushed the workload
+past 2.0, the bank's second macro pair could serve as a second read port, since level 0 and
+levels 1 to 5 sit in different pairs.
