@@ -137,6 +137,11 @@ def case_backpressure():
     for rows, op in ((100, SUM), (130, MAX), (4096, SUM), (1, MIN)):
         frames = [(max(0, i - case.rng.randrange(40)), i) for i in range(rows)]
         case.partition(case.values(rows), frames, op)
+
+    # The output buffer's slot counter runs on across partitions, so 128 one-row partitions
+    # put a TLAST result into every slot once.
+    for _ in range(128):
+        case.partition(case.values(1), [(0, 0)], MIN)
     return case
 
 

@@ -7,7 +7,7 @@ module wau_tb;
   localparam int ROWS_MAX = 16384;
   localparam int FRAMES_MAX = 16384;
   localparam int RESULTS_MAX = 16384;
-  localparam int PARTS_MAX = 64;
+  localparam int PARTS_MAX = 160;
   localparam logic [67:0] END_WIDE = 68'h4_0000_0000_0000_0000;
   localparam logic [35:0] END_FRAME = 36'h4_0000_0000;
 
