@@ -219,3 +219,40 @@ These were noted in the review without a failing case worked through.
        ``rst_n`` is asserted, which ends it with ``apb_pslverr``.
      - ``+test=apb_reset`` ends waiting accesses by ``rst_n``. A stopped ``clk`` is not
        simulated.
+
+Mutant survivors
+================
+
+The mutant check draws 30 mutants over all modules and 20 more in control logic. The testbench catches
+24 of the 30 (the bar is 26) and 18 of the 20. Each survivor below was run against every bench run and
+examined for an input sequence, legal at the unit's ports, that would expose it. None was found, so
+the shortfall stays open in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55
+
+   * - mutant
+     - why no legal input exposes it
+   * - gather level-1 lane-1 clock gate enable stuck at 1
+     - The lane's valid bit is cleared by the parent's issue in the cycle before any close of that
+       level, and a stale lane can only sit in words that cover rows past N-1, which no valid frame
+       reads.
+   * - gather clock gate no longer forced on in reset
+     - The gated register holds data only. Its valid bit is on the free clock with its own reset, and a
+       lane whose valid bit is low is filled with the identity, so data kept through a reset is never
+       used. The gates of the contexts, where forcing matters, are exercised by ``+test=core_reset``.
+   * - bank request queue head and tail bits (banks 0 and 3)
+     - A read waits in the queue only when it meets a write. Reads flow only in the query phase, and the
+       next build's first write leaves the top only after the phase end, which waits for every read, so
+       the queue never holds an entry at the unit's ports. It is kept so that a bank stays correct
+       on its own.
+   * - issue record count bit 4 in the bank-idle term
+     - Sixteen reads outstanding to one bank means their contexts are busy, so the partition is not
+       idle either way.
+   * - acknowledge synchronizer second stage never reset
+     - Its clear is tied inactive, since the slave stays in reset until both stages hold the present
+       acknowledge.
+   * - APB start condition inverted in the holding registers (control draw)
+     - APB holds the address and write data stable from the setup phase until ``apb_pready``, so the
+       holding registers take the same value whichever edge loads them.
