@@ -1,0 +1,19 @@
+Runs
+====
+
+One line a run that reached a new stage or decided something. Timing is at the slow corner (SS) with
+5% derates (10% on the kit macros) and 27 ps setup uncertainty at 889 ps; placed figures use ideal
+clocks and estimated wires. Hold, overflow and DRC stay empty until a clock tree and routing exist.
+Area is cells, taps and macros. Each decisive run has a record beside this file.
+
+============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
+date         level          stage            WNS (ps)  TNS     hold   overflow   DRC   area (um2)  commit  record
+============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
+2026-12-23   wau_bank       synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
+2026-12-23   wau_query      synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
+2026-12-23   telesto_wau    synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
+2026-12-23   wau_bank       placed (91 um)   +42.7     0       n/a    n/a        n/a   6,410       bb02146 partition-placement
+2026-12-23   wau_query      placed (34 um)   +33.3     0       n/a    n/a        n/a   4,316       bb02146 partition-placement
+2026-12-23   wau_bank       placed (71 um)   +37.0     0       n/a    n/a        n/a   6,396       6ac3108 partition-placement
+2026-12-23   wau_query      placed (55 um)   +43.6     0       n/a    n/a        n/a   4,334       6ac3108 partition-placement
+============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
