@@ -1,0 +1,132 @@
+# Measurements of the targets that the sign-off command does not take, and flat timing
+
+MEASURE ?= $(BUILD)/measure
+LEVELS := $(PARTITIONS) telesto_wau
+CORNER_TAG_slow := SS
+CORNER_TAG_typical := TT
+CORNER_TAG_fast := FF
+MEASURE_CORNERS := slow typical fast
+
+# The routed DEF where one exists, else the placed one
+level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
+
+# Extracted parasitics of each level. The flow's own by default; point these at a sign-off run's
+# parasitics folder to time on those instead.
+SPEF_wau_bank ?= $(call flow_results,wau_bank)/6_final.spef
+SPEF_wau_query ?= $(call flow_results,wau_query)/6_final.spef
+SPEF_telesto_wau ?= $(call flow_results,telesto_wau)/6_final.spef
+
+# Views by level and corner
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+level_lefs = $(TECH_LEF) $(CELL_LEFS) $(if $(filter telesto_wau,$(1)),$(PARTITION_LEFS),$(call macro_lefs,$(1)))
+level_libs = $(call cell_libs,$(CORNER_TAG_$(2))) $(if $(filter telesto_wau,$(1)), \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_$(2).lib), $(call macro_libs,$(1)))
+OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
+
+.PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level) measure-ir-$(level)) \
+  measure-channels measure-tracks measure-ir
+
+measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level)) \
+  measure-channels measure-tracks measure-ir
+
+# Utilization and SLVT share
+$(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
+	$(PYTHON) scripts/measure_utilization.py --level $* --def $(call level_def,$*) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*))
+
+$(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
+	$(PYTHON) scripts/measure_slvt.py --level $* --def $(call level_def,$*)
+
+# Clock arrival at the port registers, one session per corner
+skew_run = MEASURE_LEVEL=$(1) MEASURE_CORNER=$(2) MEASURE_DEF=$(or $(3),$(call level_def,$(1))) MEASURE_SPEF=$(SPEF_$(1)) \
+  MEASURE_SDC=constraints/$(1).func.sdc MEASURE_LEFS="$(call level_lefs,$(1))" \
+  MEASURE_LIBS="$(call level_libs,$(1),$(2))" $(OPENROAD_MEASURE) scripts/measure_clock_skew.tcl
+
+$(foreach level,$(LEVELS),measure-skew-$(level)): measure-skew-%:
+	mkdir -p $(MEASURE)
+	status=0; $(foreach corner,$(MEASURE_CORNERS), \
+	  $(call skew_run,$*,$(corner)) > $(MEASURE)/skew_$*_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|clock skew)' $(MEASURE)/skew_$*_$(corner).log || \
+	    { tail -5 $(MEASURE)/skew_$*_$(corner).log; status=1; };) exit $$status
+
+# Channels and network tracks of the top
+measure-channels:
+	$(PYTHON) scripts/measure_channels.py --def $(call level_def,telesto_wau) $(addprefix --lef ,$(PARTITION_LEFS))
+
+measure-tracks:
+	$(PYTHON) scripts/measure_network_tracks.py --def $(call level_def,telesto_wau) --tech-lef $(TECH_LEF)
+
+# IR drop of each level and of both levels together. The partitions come first, because the top
+# draws their power through its own grid.
+measure_ir = MEASURE_LEVEL=$(1) MEASURE_DEF=$(call level_def,$(1)) MEASURE_SPEF=$(wildcard $(SPEF_$(1))) \
+  MEASURE_SDC=constraints/$(1).func.sdc MEASURE_LEFS="$(call level_lefs,$(1))" \
+  MEASURE_LIBS="$(call level_libs,$(1),slow)" MEASURE_LIMITS=signoff/$(1).limits.toml \
+  MEASURE_ACTIVITY=$(ACTIVITY_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_OUT=$(or $(2),$(MEASURE)/ir_$(1).txt)
+
+$(foreach level,$(PARTITIONS),measure-ir-$(level)): measure-ir-%:
+	mkdir -p $(MEASURE)
+	$(call measure_ir,$*) $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl > $(MEASURE)/ir_$*.log 2>&1 || \
+	  { grep -E '^(PASS|FAIL|ir drop)' $(MEASURE)/ir_$*.log || tail -5 $(MEASURE)/ir_$*.log; exit 1; }
+	grep -E '^(PASS|FAIL|ir drop)' $(MEASURE)/ir_$*.log
+
+measure-ir-telesto_wau: $(foreach level,$(PARTITIONS),measure-ir-$(level))
+	$(PYTHON) scripts/measure_ir_total.py --write-sources signoff/telesto_wau.toml $(MEASURE)/top_sources.txt
+	$(call measure_ir,telesto_wau) MEASURE_SOURCES=$(MEASURE)/top_sources.txt \
+	  MEASURE_BLOCK_RESULTS="$(foreach level,$(PARTITIONS),$(MEASURE)/ir_$(level).txt)" \
+	  MEASURE_LAYER_RC=flow/telesto_wau/layer_rc.tcl \
+	  $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl > $(MEASURE)/ir_telesto_wau.log 2>&1 || \
+	  { grep -E '^(PASS|FAIL|ir drop)' $(MEASURE)/ir_telesto_wau.log || tail -5 $(MEASURE)/ir_telesto_wau.log; exit 1; }
+	grep -E '^(PASS|FAIL|ir drop)' $(MEASURE)/ir_telesto_wau.log
+
+measure-ir: measure-ir-telesto_wau
+	$(PYTHON) scripts/measure_ir_total.py --top $(MEASURE)/ir_telesto_wau.txt \
+	  $(foreach level,$(PARTITIONS),--partition $(MEASURE)/ir_$(level).txt) \
+	  --top-limits signoff/telesto_wau.limits.toml --partition-limits signoff/wau_bank.limits.toml
+
+# Every measurement must fail on its bad input. The clock skew case is the placed bank, which has
+# no clock tree yet.
+BAD_BANK := tests/cases/measure_bank_bad.def
+expect_fail = ! $(1) > $(MEASURE)/bad.txt 2>&1; cat $(MEASURE)/bad.txt; \
+  for line in $(2); do grep -q "$$line" $(MEASURE)/bad.txt || { echo "measure-bad: '$$line' not seen"; exit 1; }; done
+
+measure-bad:
+	mkdir -p $(MEASURE)
+	$(call expect_fail,$(PYTHON) scripts/measure_utilization.py --level wau_bank --def $(BAD_BANK) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,wau_bank)),"FAIL utilization wau_bank: 45.5%")
+	$(call expect_fail,$(PYTHON) scripts/measure_slvt.py --level wau_bank --def $(BAD_BANK),"FAIL slvt wau_bank: 66.7%")
+	$(call expect_fail,$(PYTHON) scripts/measure_channels.py --def tests/cases/measure_channels_bad.def \
+	  --lef tests/cases/measure_partitions.lef,"FAIL channels u_s0_region to u_bank0" \
+	  "FAIL channels u_bank2 to u_bank3: 14.00" "FAIL channels south edge under u_bank0: 13.00")
+	$(PYTHON) scripts/measure_channels.py --def tests/cases/measure_channels_good.def --lef tests/cases/measure_partitions.lef
+	$(call expect_fail,$(PYTHON) scripts/measure_network_tracks.py --def tests/cases/measure_tracks_bad.def \
+	  --tech-lef $(TECH_LEF),"FAIL network tracks blocked: 1 tracks" "FAIL network tracks wires: 2 signal shapes")
+	$(PYTHON) scripts/measure_network_tracks.py --def tests/cases/measure_tracks_good.def --tech-lef $(TECH_LEF)
+	$(call expect_fail,$(call skew_run,wau_bank,slow,$(BUILD)/wau_bank/placed.def), \
+	  "FAIL clock skew wau_bank slow: no clock tree yet")
+	$(call expect_fail,$(call measure_ir,wau_bank,$(MEASURE)/ir_bad.txt) \
+	  MEASURE_SOURCES=tests/cases/measure_ir_one_source.txt $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl, \
+	  "FAIL ir drop wau_bank VDD" "FAIL ir drop wau_bank VSS")
+	echo "measure-bad: every bad input failed as expected"
+
+# Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
+# (placed netlists, missing parasitics) and says so.
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_NETLIST_STAGE ?= final
+FLAT_NETLISTS = $(foreach level,telesto_wau $(PARTITIONS),$(BUILD)/$(level)/$(FLAT_NETLIST_STAGE).v)
+
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/telesto_wau.$(2).sdc \
+  FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TRIAL=$(FLAT_TRIAL) \
+  FLAT_LIBS="$(call cell_libs,$(CORNER_TAG_$(1))) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib" \
+  FLAT_SPEF_telesto_wau=$(SPEF_telesto_wau) FLAT_SPEF_wau_bank=$(SPEF_wau_bank) FLAT_SPEF_wau_query=$(SPEF_wau_query) \
+  sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+flat-timing:
+	mkdir -p $(MEASURE)
+	status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_run,$(corner),$(mode)) > $(MEASURE)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | head -40; \
+	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
+	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; };)) exit $$status
