@@ -10,22 +10,30 @@ export OPENROAD_EXE := $(LAYPNR)
 
 # Synthesis
 # The script takes its inputs from the environment. The stages folder guides equivalence.
+# A level with black boxes reads port stubs of them in place of their folders, because gatesyn
+# writes a black box read from its RTL with the module's default parameters (OUT-019), which
+# laypnr refuses (STA-0171).
+synth_sources = $(if $(BLACKBOX_$(1)),$$($(PYTHON) tools/box_stubs.py --gatesyn $(GATESYN) \
+  $(addprefix --box ,$(BLACKBOX_$(1))) --out $(BUILD)/$(1)/boxes $(RTL_$(1))),$(RTL_$(1)))
+
 define synth_recipe
-	rm -rf $(BUILD)/$(1)/stages && mkdir -p $(BUILD)/$(1)
+	rm -rf $(BUILD)/$(1)/stages $(BUILD)/$(1)/boxes && mkdir -p $(BUILD)/$(1)
+	sources="$(call synth_sources,$(1))" && \
 	DESIGN_NAME=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
-	SYNTH_SOURCES="$(RTL_$(1))" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SOURCES="$$sources" SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
 	TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" SYNTH_MACRO_LEFS="$(call macro_lefs,$(1))" \
 	SYNTH_DONT_USE="$(call synth_dont_use,$(1))" SYNTH_BLACKBOXES="$(BLACKBOX_$(1))" \
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth.log || true
+	! grep "OUT-019" $(BUILD)/$(1)/synth.log
 endef
 
 # Flop masters that synthesis must not use: DFFHQx4 has no scan twin, scan flops come later
-# by the swap, and the partitions have no asynchronous or falling-edge flops. Only the top's
-# synchronizers and APB registers take the asynchronous DFFASRHQN.
+# by the swap, and there are no falling-edge flops. The asynchronous DFFASRHQN serves the
+# synchronizers, the local reset registers and nothing else, since it has no scan twin.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-synth_dont_use = $(SYNTH_DONT_USE) $(if $(filter telesto_wau,$(1)),,DFFASRHQN*)
+synth_dont_use = $(SYNTH_DONT_USE)
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs come off both sides and scan_en is held at 0, so the proof covers
