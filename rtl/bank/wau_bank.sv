@@ -52,11 +52,15 @@ module wau_bank (
   assign rs_valid[3:1] = rs_valid_in;
   assign rs_data[255:64] = rs_data_in;
 
-  // local reset
+  // Local reset, asserted at once so that no check or output acts on a register that has not been reset
   logic rst_local_n;
 
-  always_ff @(posedge clk) begin
-    rst_local_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_local_n <= 1'b0;
+    end else begin
+      rst_local_n <= 1'b1;
+    end
   end
 
   // input registers

@@ -189,8 +189,13 @@ module wau_apb
   // core side
   logic rst_local_n;
 
-  always_ff @(posedge clk) begin
-    rst_local_n <= rst_n;
+  // Asserted at once, so no check or output acts on a register that has not been reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_local_n <= 1'b0;
+    end else begin
+      rst_local_n <= 1'b1;
+    end
   end
 
   logic req_sync;

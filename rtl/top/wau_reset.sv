@@ -20,8 +20,13 @@ module wau_reset (
   // Scan shift drives the reset straight from the pin.
   assign rst_sync_n = test_mode ? rst_n : sync_q[1];
 
-  always_ff @(posedge clk) begin
-    rst_pipe_n <= rst_sync_n;
+  // The pipeline stage is asserted with the synchronizer and released one clock later.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      rst_pipe_n <= 1'b0;
+    end else begin
+      rst_pipe_n <= 1'b1;
+    end
   end
 
 endmodule
