@@ -57,7 +57,7 @@ FLOORPLAN_SCRIPTS := flow/common/settings.mk flow/common/outline.tcl flow/common
   flow/common/pdn.tcl flow/common/supply_pins.tcl flow/common/scan_common.tcl \
   flow/common/scan_swap.tcl
 PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common/scan_stitch.tcl \
-  flow/common/placed.tcl flow/common/cell_counts.py
+  flow/common/feedthroughs.tcl flow/common/placed.tcl flow/common/cell_counts.py
 CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl
 ROUTE_SCRIPTS := flow/common/settings.mk
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
@@ -195,3 +195,4 @@ equiv-%: place-%
 
 # Unit top flow, kept beside the partitions' targets
 -include flow/telesto_wau/top.mk
+include flow/common/measure.mk

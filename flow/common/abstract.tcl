@@ -8,11 +8,12 @@ set results $::env(RESULTS_DIR)
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
-read_db $results/placed.odb
+read_db $results/6_final.odb
 
 # The view must not carry the port driver of the partition's own SDC, since the top drives
-# the pins itself and would count that driver twice.
-set source [open $::env(SDC_FILE)]
+# the pins itself and would count that driver twice. The flow's own copy of the constraints
+# keeps the reference pin of the port delays that the repairs worked to.
+set source [open $results/6_final.sdc]
 set constraints [open $::env(OBJECTS_DIR)/abstract_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match "set_driving_cell*" [string trimleft $line]]} {
@@ -21,9 +22,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
+
 read_sdc $::env(OBJECTS_DIR)/abstract_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -34,6 +34,10 @@ set placed {}
 # Low halves (u_sram_lo*) stand against the west edge mirrored, high halves (u_sram_hi*)
 # against the east edge, so the pins on the macros' left edge face the logic in between.
 # Words 0 to 255 (suffix 0) sit at the bottom, words 256 to 511 (suffix 1) above them.
+# The upper macro stands two M4 pitches clear of the lower one. Abutted, its lowest pin lies
+# 48 nm from the wide obstruction of the macro below, and M4 wants 72 nm beside wide metal,
+# also between the two obstructions.
+set stack_gap 0.096
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne $::geometry::sram_master} {
@@ -43,7 +47,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 901 "SRAM [$inst getName] does not follow the u_sram_lo/hi 0/1 naming"
   }
   lassign [macro_size $inst] width height
-  set y [expr {$core_ly + $word_block * $height}]
+  set y [expr {$core_ly + $word_block * ($height + $stack_gap)}]
   if {$half eq "lo"} {
     set x $core_lx
     set orient MY
@@ -58,14 +62,25 @@ foreach inst [$block getInsts] {
 
 # Query output buffer
 # The register file stands in the north-west corner, mirrored so that its pins face east,
-# next to the result stream on the west edge.
+# next to the result stream on the west edge. Its M4 pins must lie on M4 tracks, so it
+# steps down in units that are whole rows and whole track pitches.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_step [lindex [$m4_grid getGridPatternY 0] 2]
+set row_step [[lindex [$block getRows] 0] getSite]
+set row_step [$row_step getHeight]
+set a $track_step
+set b $row_step
+while {$b} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set placement_step [ord::dbu_to_microns [expr {$track_step * $row_step / $a}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::geometry::regfile_master} {
     continue
   }
   lassign [macro_size $inst] width height
-  set rows [expr {floor(($core_uy - $core_ly - $height) / $row_height)}]
-  set y [expr {$core_ly + $rows * $row_height}]
+  set steps [expr {floor(($core_uy - $core_ly - $height) / $placement_step)}]
+  set y [expr {$core_ly + $steps * $placement_step}]
   place_macro -macro_name [$inst getName] -location [list $core_lx $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
   lappend placed $inst

@@ -1,8 +1,9 @@
 # Scan rules shared by the swap and the stitch
 
 namespace eval ::scan {
-  # Flops that stay off the chains: synchronizer first stages and the reset synchronizer
-  variable exempt_patterns {*sync_q1* *u_reset*sync_q*}
+  # Flops that stay off the chains: synchronizer first stages, the reset synchronizer and the
+  # local reset registers, which clear asynchronously and have no scan twin
+  variable exempt_patterns {*sync_q1* *u_reset*sync_q* *u_reset*rst_pipe_n* *rst_local_n*}
 
   proc exempt {name} {
     variable exempt_patterns

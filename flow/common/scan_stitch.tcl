@@ -81,6 +81,7 @@ proc remove_dead {net} {
 # SDFH has only QN, so each stage passes on the complement of what it holds. The chain
 # file records the order, and the shift test accounts for one inversion a stage.
 set removed 0
+set port_buffer_master [$db findMaster "BUFx2_ASAP7_75t_[string map {VT {}} [lindex $::env(ASAP7_USE_VT) 0]]"]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain position instance"
 puts $chain_file "# Written by the scan stitch after global placement. Position 0 is next to scan_in."
@@ -102,17 +103,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The RTL ties scan_out low: the port moves to the last QN, and the tie with its port
-  # buffer goes
+  # The RTL ties scan_out low: the tie with its port buffer goes, and a new port buffer takes
+  # the last QN
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   if {[llength [$previous getBTerms]]} {
     utl::error FLW 932 "chain $chain ends on [$previous getName], which already drives a port"
   }
-  $port connect $previous
+  $port disconnect
   if {$tie_net ne "NULL"} {
     incr removed [remove_dead $tie_net]
   }
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [$pin_box yMax]
+  $port_buffer setPlacementStatus PLACED
 }
 close $chain_file
 utl::info FLW 933 "scan stitch: $flop_count flops in $chain_count chains of up to $per_chain, $removed tie and buffer cells removed"
@@ -192,8 +201,9 @@ while {[llength $loads] > $max_fanout} {
   set next {}
   set group_index 0
   foreach group [split_groups $loads $max_fanout] {
+    # A buffer and its net must not share a name, or the written netlist can't be read back
     set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]

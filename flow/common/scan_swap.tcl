@@ -15,13 +15,13 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK" || ![$master isSequential] || [string match ICG* $master_name]} {
     continue
   }
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
-    lappend other_flops "[$inst getName] ($master_name)"
-    continue
-  }
   set name [$inst getName]
   if {[::scan::exempt $name]} {
     lappend exempted $name
+    continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
+    lappend other_flops "$name ($master_name)"
     continue
   }
 

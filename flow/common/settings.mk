@@ -9,10 +9,20 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Repair works on the slow and the fast corner together. The kit macros have a typical view only,
+# which stands in at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Constraints
 # The functional SDC leaves scan_en free when SCAN_FREE is set, so that repair also sees the
 # shift paths.
 export SCAN_FREE = 1
+
+# The flow clears SDC_FILE after placement, so the hooks that read the constraints again find
+# them under this name
+export CONSTRAINTS_SDC := $(SDC_FILE)
 
 # Floorplan
 export DIE_AREA := $(shell tclsh $(FLOW_COMMON)/outline.tcl $(DESIGN_NAME))
@@ -30,4 +40,23 @@ export MAX_ROUTING_LAYER = M6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/feedthroughs.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The port budgets count from the mean clock arrival, so the constraints are read again once the
+# tree stands and timing is repaired in the hook after it.
+export PRE_CTS_TCL = $(FLOW_COMMON)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Views and GDS
+# The kit macros come without a layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,115 @@
+# After the tree: macro clock pins onto the register tree, constraints read again, repair
+
+set block [ord::get_db_block]
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# True when the net lies behind a clock gate, followed up through the tree's buffers
+proc behind_gate {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+}
+
+# Leaf nets of the free-running register tree, with the place of their driver
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && [$master getType] ne "BLOCK"
+        && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {$clocks_registers && ![behind_gate $net]} {
+    lappend leaves [list $net {*}[center [[$driver getInst] getBBox]]]
+  }
+}
+
+# Macro clock pins onto the register tree
+# Each macro gets a buffer of its own beside the leaf buffer nearest its clock pin, fed from
+# the same net, so that it is clocked with the registers. Hung on the leaf itself, the macro's
+# 25 fF pin slowed the clock edge at that leaf's registers past the slew limit, and a buffer at
+# the macro stretched the net above the leaf instead.
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name old_net
+  if {[llength $leaves] == 0} {
+    utl::error FLW 952 "no leaf of the register tree to clock $inst_name"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [center [$iterm getBBox]] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[net_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 [format "clock tree: %s/%s on its own buffer from %s" $inst_name $pin_name [$parent getName]]
+  incr index
+}
+global_connect
+
+# Constraints against the built tree
+# The input and output delays take the register nearest the mean clock arrival as reference
+# pin, which exists only now.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
+set_propagated_clock [all_clocks]
+
+# Repair and legalize
+# Every SRAM input asks for 50 ps of hold, which takes several buffers a pin at the fast corner,
+# so hold repair may add more buffers than its default share of the cells.
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 50
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
