@@ -35,10 +35,13 @@ module telesto_wau
 );
 
   // resets
-  logic rst_async_n;
-  logic rst_pipe_n;
+  // rst_pipe_n copies: 0 the top's own units, 1 to 4 the banks, 5 the query partition, 6 station s2
+  logic       rst_async_n;
+  logic [6:0] rst_pipe_n;
 
-  wau_reset u_reset (
+  wau_reset #(
+    .COPIES (7)
+  ) u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
@@ -73,7 +76,7 @@ module telesto_wau
 
   wau_ingest u_ingest (
     .clk            (clk),
-    .rst_n          (rst_pipe_n),
+    .rst_n          (rst_pipe_n[0]),
     .rst_async_n    (rst_async_n),
     .s_row_tdata    (s_row_tdata),
     .s_row_tvalid   (s_row_tvalid),
@@ -101,7 +104,7 @@ module telesto_wau
     .pclk                 (pclk),
     .presetn              (presetn),
     .clk                  (clk),
-    .rst_n                (rst_pipe_n),
+    .rst_n                (rst_pipe_n[0]),
     .core_rst_n           (rst_n),
     .test_mode            (test_mode),
     .apb_psel             (apb_psel),
@@ -133,7 +136,7 @@ module telesto_wau
 
   wau_gather u_gather (
     .clk            (clk),
-    .rst_n          (rst_pipe_n),
+    .rst_n          (rst_pipe_n[0]),
     .scan_en        (scan_en),
     .op             (op),
     .leaf_valid     (leaf_valid),
@@ -158,7 +161,7 @@ module telesto_wau
 
   wau_query u_query (
     .clk                  (clk),
-    .rst_n                (rst_pipe_n),
+    .rst_n                (rst_pipe_n[5]),
     .rst_async_n          (rst_async_n),
     .scan_en              (scan_en),
     .scan_in              (scan_in[27:16]),
@@ -200,7 +203,7 @@ module telesto_wau
     .DATA_WIDTH  (308)
   ) u_s0 (
     .clk       (clk),
-    .rst_n     (rst_pipe_n),
+    .rst_n     (rst_pipe_n[0]),
     .valid_in  ({bank0_rs_valid, query_rq_valid}),
     .data_in   ({bank0_rs_data, query_rq_mask, query_rq_addr}),
     .valid_out ({query_rs_valid, bank0_rq_valid}),
@@ -223,7 +226,7 @@ module telesto_wau
 
   wau_bank u_bank0 (
     .clk          (clk),
-    .rst_n        (rst_pipe_n),
+    .rst_n        (rst_pipe_n[1]),
     .cfg_op       (op),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
@@ -266,7 +269,7 @@ module telesto_wau
 
   wau_bank u_bank1 (
     .clk          (clk),
-    .rst_n        (rst_pipe_n),
+    .rst_n        (rst_pipe_n[2]),
     .cfg_op       (op),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
@@ -312,7 +315,7 @@ module telesto_wau
     .DATA_WIDTH  (547)
   ) u_s2 (
     .clk       (clk),
-    .rst_n     (rst_pipe_n),
+    .rst_n     (rst_pipe_n[6]),
     .valid_in  ({bank2_rs_valid[1:0], bank2_ag_valid[1:0],
                  bank1_rq_valid_out[1:0], bank1_wr_valid_out[1:0]}),
     .data_in   ({bank2_rs_data[127:0], bank2_ag_data[127:0], bank1_rq_mask_out[7:0],
@@ -338,7 +341,7 @@ module telesto_wau
 
   wau_bank u_bank2 (
     .clk          (clk),
-    .rst_n        (rst_pipe_n),
+    .rst_n        (rst_pipe_n[3]),
     .cfg_op       (op),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
@@ -377,7 +380,7 @@ module telesto_wau
 
   wau_bank u_bank3 (
     .clk          (clk),
-    .rst_n        (rst_pipe_n),
+    .rst_n        (rst_pipe_n[4]),
     .cfg_op       (op),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
