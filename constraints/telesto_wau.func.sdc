@@ -61,6 +61,9 @@ set_output_delay {*}$outside -min 0 $core_scan_out
 if {[info exists ::env(SCAN_FREE)]} {
     set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    # scan_en is timed against clk only. Its paths into the pclk flops have no common period
+    # with clk here, and they are timed in the shift mode, where both clocks run at 10 ns.
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # APB on pclk
@@ -83,6 +86,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# presetn also closes apb_pready at once, through the clear of the presetn synchronizer. The
+# partner samples apb_pready on pclk with its 5 ns output budget, so this port-to-port path is
+# bounded by a pclk period, because one clk period less the output delay cannot be met.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
 
 # APB request, pclk to clk
 # The request is a level through a two-flop synchronizer, and the holding registers stay still from

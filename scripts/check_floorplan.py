@@ -24,8 +24,14 @@ CHAINS = {
 }
 PARTITION_CHAINS = {"u_bank0": (0, 4), "u_bank1": (4, 4), "u_bank2": (8, 4), "u_bank3": (12, 4), "u_query": (16, 12)}
 
-# Flops that stay off the chains: reset synchronizer and first synchronizer stages
-UNCHAINED = [re.compile(r"(^|[./])u_reset[./].*sync_q"), re.compile(r"(^|[./])sync_q1\b")]
+# Flops that never go on a chain: the reset synchronizers (rst_n, presetn and the core-up flag's),
+# the core-up flag's capture flop and the first stage of every synchronizer
+NEVER_CHAINED = [re.compile(r"(^|[./])u_reset[./].*sync_q"), re.compile(r"(^|[./])sync_q1\b"),
+                 re.compile(r"(^|[./])u_apb[./]preset_sync_q"), re.compile(r"(^|[./])u_apb[./]u_core_up_sync[./]sync_q"),
+                 re.compile(r"(^|[./])u_apb[./]core_up_capture\b")]
+# The reset pipeline and the local reset registers may stay off too, because once they clear
+# asynchronously they have no scan twin
+UNCHAINED = NEVER_CHAINED + [re.compile(r"(^|[./])u_reset[./]rst_pipe_n"), re.compile(r"(^|[./])rst_local_n\b")]
 
 # Pin sides of the partitions; lane shifts pair an east pin with a west pin
 BANK_SIDES = {
@@ -764,6 +770,9 @@ def trace_chains(report, level, design, masters):
                 continue
             for flop in flops:
                 chained[flop] = index
+            first_stage = re.search(r"(^|[./])sync_q1\b", flops[-1])
+            report.check("scan chains", not first_stage,
+                         f"chain {index} ends on {flops[-1]}" + (", a synchronizer's first stage" if first_stage else ""))
             report.check("scan chains", ended == [f"scan_out[{index}]"],
                          f"chain {index} runs from {port} to {ended[0] if ended else 'no port'}")
             report.check("scan chains", len(flops) <= MAX_CHAIN_FLOPS,
@@ -780,6 +789,9 @@ def trace_chains(report, level, design, masters):
     report.check("scan chains", flops and not loose,
                  f"{len(chained)} of {len(flops)} flops on chains, the rest are synchronizer stages" +
                  (f"; {len(loose)} others are on no chain, such as {loose[0]}" if loose else ""))
+    exempt_chained = [name for name in chained if any(rule.search(name) for rule in NEVER_CHAINED)]
+    report.check("scan chains", not exempt_chained, "no reset synchronizer or first synchronizer stage is on a chain" +
+                 (f", but {exempt_chained[0]} is" if exempt_chained else ""))
     plain = [name for name in chained if not is_scan_flop(name)]
     report.check("scan chains", not plain, f"every chained flop is a scan flop" + (f", not {plain[0]}" if plain else ""))
 

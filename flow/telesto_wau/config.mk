@@ -14,16 +14,24 @@ export GEOMETRY_TCL = $(REPO_DIR)/flow/common/geometry.tcl
 geometry = $(if $(1),$(shell echo 'source $(GEOMETRY_TCL); puts [set ::geometry::$(1)]' | tclsh))
 
 # Netlist, constraints and partition views
+# The functional SDC leaves scan_en free when SCAN_FREE is set, so that repair sees the shift paths.
+export SCAN_FREE = 1
 export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/telesto_wau/synth.v
 export SDC_FILE ?= $(REPO_DIR)/constraints/telesto_wau.func.sdc
+# The flow clears SDC_FILE between stages, so the hooks find the constraints under this name
+export CONSTRAINTS_SDC := $(SDC_FILE)
 export BANK_ABSTRACT_DIR ?= $(BUILD_DIR)/wau_bank/abstract
 export QUERY_ABSTRACT_DIR ?= $(BUILD_DIR)/wau_query/abstract
 export ADDITIONAL_LEFS = $(BANK_ABSTRACT_DIR)/wau_bank.lef $(QUERY_ABSTRACT_DIR)/wau_query.lef
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT_DIR)/wau_bank_slow.lib $(QUERY_ABSTRACT_DIR)/wau_query_slow.lib
 
 # Libraries
+# Repair works on the slow and the fast corner together, each with the partitions' own view of it.
 export CORNER = WC
 export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT_DIR)/wau_bank_slow.lib $(QUERY_ABSTRACT_DIR)/wau_query_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT_DIR)/wau_bank_fast.lib $(QUERY_ABSTRACT_DIR)/wau_query_fast.lib
 
 # Floorplan
 export DIE_AREA = 0 0 $(call geometry,unit_width) $(call geometry,unit_height)
@@ -50,8 +58,21 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# The tree reaches the partitions' clk pins along the south channel and is balanced against
+# their views' insertion delay. Port budgets count from the mean clock arrival, so timing is
+# repaired in the hook after the tree, with the constraints read again.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
+export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
 

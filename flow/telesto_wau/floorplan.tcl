@@ -1,4 +1,4 @@
-# Rows and station fences of the top
+# Rows, scan swap and station fences of the top
 
 source $::env(GEOMETRY_TCL)
 
@@ -35,6 +35,14 @@ foreach name $::geometry::top_cell_regions {
     }
   }
 }
+
+# Scan swap
+# The swap makes new instances, so it runs ahead of the fences, which hold instances.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# The timer drops exceptions on instances that the swap replaced (the APB crossings), so the
+# constraints are read again onto the new flops before the flow writes them out.
+read_sdc $::env(CONSTRAINTS_SDC)
 
 # Station fences
 # The inverters behind a station's flops carry no station name after synthesis, so each one joins

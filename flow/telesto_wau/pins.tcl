@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set query [$block findInst u_query]
 set query_x [lindex [$query getLocation] 0]
+set die [$block getDieArea]
 
 # Frame and result ports
-# Each one is placed on top of the query partition's own pin, same layer and same shape, because
-# the partition reaches the west edge there and the port is wired to nothing else.
+# Each one is placed on the west edge at the height of the query partition's own pin, with the
+# same layer and shape, because the port is wired to nothing else. Where the partition reaches
+# the edge, the port lies on top of its pin.
 set placed {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -33,7 +35,7 @@ foreach bterm [$block getBTerms] {
     }
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set layer [[$shape getTechLayer] getName]
-    set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    set center [list [expr {([$die xMin] + [$box getDX] / 2.0) / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
     place_pin -pin_name $name -layer $layer -location $center -pin_size $size

@@ -1,14 +1,14 @@
-# Unit top: floorplan and placement on the partitions' abstracts, and the floorplan checks
+# Unit top: floorplan, placement and clock tree on the partitions' abstracts, and the floorplan checks
 
-TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl $(sort $(wildcard flow/telesto_wau/*.tcl))
+TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
+TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/scan_common.tcl \
+  $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
-  $(BUILD)/$(level)/abstract/$(level)_slow.lib)
+  $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_fast.lib)
 
-# The partition views come from the partitions' own placed databases
-$(TOP_VIEWS):
-	$(MAKE) --no-print-directory abstract-$(word 2,$(subst /, ,$@))
-
-floorplan-telesto_wau: synth-telesto_wau $(TOP_VIEWS)
+# The partition views come from the partitions' own flows, which rebuild them whenever their
+# inputs change, so a view that is merely present is never taken as current.
+floorplan-telesto_wau: synth-telesto_wau $(addprefix abstract-,$(PARTITIONS))
 	$(STAMP) $(BUILD)/telesto_wau/.stamp/floorplan $(BUILD)/telesto_wau/floorplan.def "$(FLOW_DONT_USE)" \
 	  $(BUILD)/telesto_wau/synth.v $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-floorplan-telesto_wau
@@ -23,7 +23,14 @@ run-place-telesto_wau:
 	$(call orfs,telesto_wau) do-place do-3_6_place_repair_timing
 	$(call orfs,telesto_wau) run RUN_SCRIPT=$(CURDIR)/flow/telesto_wau/placed_report.tcl \
 	  RUN_LOG_NAME_STEM=3_7_placed PLACED_DIR=$(CURDIR)/$(BUILD)/telesto_wau
+	cp $(call flow_results,telesto_wau)/scan_chains.txt $(BUILD)/telesto_wau/
 	head -2 $(BUILD)/telesto_wau/reports/placed_timing.rpt
+
+# Clock tree with the top's own hooks, then repair against it
+cts-telesto_wau: place-telesto_wau
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/cts $(call flow_results,telesto_wau)/4_cts.odb "$(FLOW_DONT_USE)" \
+	  $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_CTS_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-cts-telesto_wau
 
 # Floorplan and scan checks of a placed level
 check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
@@ -45,5 +52,5 @@ check-floorplan-bad:
 	done
 	echo "check-floorplan-bad: every planted fault caught"
 
-.PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau check-floorplan-telesto_wau \
+.PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau cts-telesto_wau check-floorplan-telesto_wau \
   check-floorplan-wau_bank check-floorplan-wau_query check-floorplan-bad
