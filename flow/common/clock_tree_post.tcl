@@ -113,3 +113,53 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Port buffers that repair took out
+# Repair can remove the buffer behind an input port or in front of an output port. Each port
+# that meets logic directly gets a buffer of its own again, placed at the port.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  if {[llength $direct] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$port_buffers"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 955 "port buffer: [$bterm getName] had none after repair"
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}
