@@ -6,14 +6,138 @@ One line a run that reached a new stage or decided something. Timing is at the s
 clocks and estimated wires. Hold, overflow and DRC stay empty until a clock tree and routing exist.
 Area is cells, taps and macros. Each decisive run has a record beside this file.
 
-============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
-date         level          stage            WNS (ps)  TNS     hold   overflow   DRC   area (um2)  commit  record
-============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
-2026-12-23   wau_bank       synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
-2026-12-23   wau_query      synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
-2026-12-23   telesto_wau    synthesis        n/a       n/a     n/a    n/a        n/a   n/a         6ac3108 first-synthesis
-2026-12-23   wau_bank       placed (91 um)   +42.7     0       n/a    n/a        n/a   6,410       bb02146 partition-placement
-2026-12-23   wau_query      placed (34 um)   +33.3     0       n/a    n/a        n/a   4,316       bb02146 partition-placement
-2026-12-23   wau_bank       placed (71 um)   +37.0     0       n/a    n/a        n/a   6,396       6ac3108 partition-placement
-2026-12-23   wau_query      placed (55 um)   +43.6     0       n/a    n/a        n/a   4,334       6ac3108 partition-placement
-============ ============== ================ ========= ======= ====== ========== ===== =========== ======= ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+     - record
+   * - 2026-12-23
+     - wau_bank
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6ac3108
+     - first-synthesis
+   * - 2026-12-23
+     - wau_query
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6ac3108
+     - first-synthesis
+   * - 2026-12-23
+     - telesto_wau
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6ac3108
+     - first-synthesis
+   * - 2026-12-23
+     - wau_bank
+     - placed, 91 um wide
+     - +42.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,410
+     - bb02146
+     - partition-placement
+   * - 2026-12-23
+     - wau_query
+     - placed, 34 um wide
+     - +33.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,316
+     - bb02146
+     - partition-placement
+   * - 2026-12-23
+     - wau_bank
+     - placed, 71 um wide
+     - +37.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,396
+     - 6ac3108
+     - partition-placement
+   * - 2026-12-23
+     - wau_query
+     - placed, 55 um wide
+     - +43.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,334
+     - 6ac3108
+     - partition-placement
+   * - 2026-12-23
+     - telesto_wau
+     - placed
+     - -30.7
+     - -126.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b5b1a33
+     - top-placement
+   * - 2026-12-23
+     - telesto_wau
+     - clock tree
+     - -53.6
+     - n/a
+     - +7.4
+     - n/a
+     - n/a
+     - n/a
+     - b5b1a33
+     - top-placement
+   * - 2026-12-23
+     - wau_bank
+     - routed, sign-off run 2
+     - +10.4
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,534
+     - 63672f1
+     - partition-signoff
+   * - 2026-12-23
+     - wau_query
+     - routed, sign-off run 2
+     - +12.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,441
+     - 63672f1
+     - partition-signoff
