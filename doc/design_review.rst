@@ -223,10 +223,13 @@ These were noted in the review without a failing case worked through.
 Mutant survivors
 ================
 
-The mutant check draws 30 mutants over all modules and 20 more in control logic. The testbench catches
-24 of the 30 (the bar is 26) and 18 of the 20. Each survivor below was run against every bench run and
-examined for an input sequence, legal at the unit's ports, that would expose it. None was found, so
-the shortfall stays open in the sign-off pending list.
+The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level. At
+the unit top the testbench catches 25 of the 30 (the bar is 26) and 19 of the 20. The query partition
+passes both bars (29 of 30, 14 of 20), and the bank passes them (28 of 30, 19 of 20) with its own
+testbench, which drives reads beside build writes as the unit never does. Each survivor below was run
+against every bench run and examined for an input sequence, legal at the unit's ports, that would
+expose it. None was found, so the top's shortfall stays open in the sign-off pending list. The bank's
+bars rest on its own testbench, which a release run does not count.
 
 .. list-table::
    :header-rows: 1
@@ -238,21 +241,28 @@ the shortfall stays open in the sign-off pending list.
      - The lane's valid bit is cleared by the parent's issue in the cycle before any close of that
        level, and a stale lane can only sit in words that cover rows past N-1, which no valid frame
        reads.
-   * - gather clock gate no longer forced on in reset
-     - The gated register holds data only. Its valid bit is on the free clock with its own reset, and a
-       lane whose valid bit is low is filled with the identity, so data kept through a reset is never
-       used. The gates of the contexts, where forcing matters, are exercised by ``+test=core_reset``.
-   * - bank request queue head and tail bits (banks 0 and 3)
+   * - a clock gate no longer forced on in reset (gather, bank reducers, query contexts)
+     - The registers behind these gates hold data only. Their valid bits are on the free clock with
+       their own reset, and the data is loaded again before any valid use, so only the held value of an
+       invalid lane changes, which the specification leaves open.
+   * - bank request queue head and tail bits, at the unit's ports
      - A read waits in the queue only when it meets a write. Reads flow only in the query phase, and the
        next build's first write leaves the top only after the phase end, which waits for every read, so
-       the queue never holds an entry at the unit's ports. It is kept so that a bank stays correct
-       on its own.
-   * - issue record count bit 4 in the bank-idle term
-     - Sixteen reads outstanding to one bank means their contexts are busy, so the partition is not
-       idle either way.
+       the queue never holds an entry at the unit's ports. The bank's own testbench fills it.
+   * - issue record count bit 4 in the bank-idle term, and the issue queue's room flag stuck true
+     - Both differ only when a bank's in-order record holds 16 reads. No bank holds a read back in the
+       query phase, so at most 10 are outstanding (the ordering run's burst of 32 nine-read frames
+       reaches 10 with the queue itself full).
+   * - record-room flag reset to 1, lost resets of the split's ready and stage valid, lost reset of the
+       bank's read valid
+     - Every input of these registers is reset with them, so they reload the reset value in the first
+       cycle of any reset, and the unit never resets a partition for a single cycle.
    * - acknowledge synchronizer second stage never reset
      - Its clear is tied inactive, since the slave stays in reset until both stages hold the present
        acknowledge.
    * - APB start condition inverted in the holding registers (control draw)
      - APB holds the address and write data stable from the setup phase until ``apb_pready``, so the
        holding registers take the same value whichever edge loads them.
+   * - output buffer's idle term inverted (query, all-modules draw)
+     - The phase may end a cycle or two early, but every result is already in the buffer then, and no
+       output pins that timing to the cycle.

@@ -142,6 +142,18 @@ def case_backpressure():
     # put a TLAST result into every slot once.
     for _ in range(128):
         case.partition(case.values(1), [(0, 0)], MIN)
+
+    # Held off by the bench until the buffer is full: the oldest slot then holds a one-row
+    # partition's TLAST result while a frame of the 300-row partition waits for that slot.
+    for _ in range(8):
+        case.partition(case.values(1), [(0, 0)], MIN)
+    case.partition(case.values(300), sliding(300, 50), SUM)
+
+    # Then taken one result at a time with the buffer kept full. Since 128 is 2 modulo 3, a
+    # waiting frame of a three-row partition and the result in its slot differ in TLAST two
+    # times in three, and the waits walk through every slot.
+    for _ in range(120):
+        case.partition(case.values(3), case.random_frames(3), SUM)
     return case
 
 
@@ -200,6 +212,9 @@ def case_ordering():
     frames = [(k, k) for k in range(4096)]
     for k in range(0, 4096, 256):
         frames[k] = (1365, 3412)
+    # a burst of them back to back fills bank 1's issue queue
+    for k in range(1000, 1032):
+        frames[k] = (1365, 3412)
     frames[4094] = (12, 15)
     frames[4095] = (1, 2)
     case.partition(case.values(4096), frames, SUM)
@@ -210,8 +225,13 @@ def case_ordering():
 def case_core_reset():
     case = Case("core_reset", 108)
     # restarts after a reset land on SUM partitions, which need no CTRL write first
-    for rows, op in ((700, SUM), (700, SUM), (300, MAX), (200, SUM)):
-        case.partition(case.values(rows), case.random_frames(rows), op)
+    for index, (rows, op) in enumerate(((700, SUM), (700, SUM), (300, MAX), (200, SUM))):
+        values = case.values(rows)
+        frames = case.random_frames(rows)
+        if index == 0:
+            # a range error ahead of the reset in mid-query, which must clear it
+            frames[60] = (650, 20)
+        case.partition(values, frames, op)
     return case
 
 

@@ -7,7 +7,7 @@ module wau_tb;
   localparam int ROWS_MAX = 16384;
   localparam int FRAMES_MAX = 16384;
   localparam int RESULTS_MAX = 16384;
-  localparam int PARTS_MAX = 160;
+  localparam int PARTS_MAX = 320;
   localparam logic [67:0] END_WIDE = 68'h4_0000_0000_0000_0000;
   localparam logic [35:0] END_FRAME = 36'h4_0000_0000;
 
@@ -25,8 +25,11 @@ module wau_tb;
   localparam int BUILD_MIN_CYCLES = 30;
 
   // Results that can still wait at the port when the next partition's first row is taken:
-  // the 128 buffer slots, the buffer's read stage and the skid register.
-  localparam int RESULTS_HELD_MAX = 130;
+  // the 128 buffer slots and the four that the reader keeps in flight up to the skid register.
+  localparam int RESULTS_HELD_MAX = 132;
+
+  // one result taken in this many cycles, slower than short partitions fill the buffer
+  localparam int TRICKLE_CYCLES = 32;
 
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int APB_TIMEOUT_PCLK = 200;
@@ -44,7 +47,7 @@ module wau_tb;
                                             12'h002, 12'h003, 12'h00E};
 
   // result stream readiness
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LONG} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LONG, READY_TRICKLE} ready_mode_t;
 
   // clocks and resets
   real period_ns = 0.889;
@@ -465,6 +468,10 @@ module wau_tb;
             ready_run = m_result_tready ? random_range(100, 600) : random_range(30, 300);
           end
         end
+        READY_TRICKLE: begin
+          m_result_tready <= ready_run == 0;
+          ready_run = (ready_run == 0) ? TRICKLE_CYCLES - 1 : ready_run - 1;
+        end
         default: m_result_tready <= 1'b1;
       endcase
     end
@@ -755,6 +762,43 @@ module wau_tb;
     check_idle(part_count - 1);
   endtask
 
+  // After the long partitions, the result stream is held off until the output buffer is full, so
+  // that a one-row partition's TLAST result sits in the oldest slot while the next frame waits.
+  // It then takes one result at a time, and each freed slot goes at once to a waiting frame.
+  task automatic test_backpressure();
+    int full_part;
+    int held_from;
+    load_case("backpressure");
+    power_up();
+    keeper_on = 1'b1;
+
+    // the partition that fills the buffer is the last long one, after eight of one row
+    full_part = part_count - 1;
+    while (part_rows[full_part] < 100) full_part--;
+    held_from = full_part - 8;
+
+    ready_mode = READY_LONG;
+    open_through(held_from - 1);
+    wait_through(held_from - 1, 150000);
+
+    ready_mode = READY_RANDOM;
+    ready_pct = 0;
+    open_through(full_part);
+    wait (frame_ptr >= part_frame_start[full_part] + 100);
+    wait_cycles(300);
+    if (s_frame_tready !== 1'b0) fail("s_frame_tready is still high with the output buffer full");
+    if (result_ptr != part_result_start[held_from])
+      fail($sformatf("%0d results taken while m_result_tready was low", result_ptr - part_result_start[held_from]));
+
+    ready_mode = READY_TRICKLE;
+    open_through(part_count - 1);
+    wait (frame_ptr >= frame_total);
+    ready_mode = READY_ALWAYS;
+    wait_through(part_count - 1);
+    drain();
+    check_idle(part_count - 1);
+  endtask
+
   task automatic test_errors();
     load_case("errors");
     power_up();
@@ -817,9 +861,10 @@ module wau_tb;
     read_expect(ADDR_ROWS, 32'd0);
     read_expect(ADDR_ROUND_TRIP, 32'd0);
 
-    // in mid-query with the contexts busy
+    // in mid-query with the contexts busy, after partition 0's range error
     wait (frame_ptr >= part_frame_start[1] + 200);
-    core_reset(rst_n_min_ns(), 1, ADDR_ROWS, 32'd0);
+    core_reset(rst_n_min_ns(), 1, ADDR_STATUS, STATUS_BUILD);
+    read_expect(ADDR_ROWS, 32'd0);
 
     // with the output buffer full
     wait (frame_ptr >= part_frame_start[2] + 10);
@@ -1070,7 +1115,7 @@ module wau_tb;
       "latency": test_latency();
       "minmax": test_stream("minmax", 10, 10, READY_RANDOM, 80);
       "random": test_stream($sformatf("random%0d", seed), 25, 25, READY_RANDOM, 65);
-      "backpressure": test_stream("backpressure", 0, 0, READY_LONG, 0);
+      "backpressure": test_backpressure();
       "errors": test_errors();
       "overflow": test_overflow();
       "ordering": test_stream("ordering", 0, 0, READY_ALWAYS, 100);
