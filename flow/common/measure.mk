@@ -127,6 +127,6 @@ flat-timing:
 	mkdir -p $(MEASURE)
 	status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  $(call flat_run,$(corner),$(mode)) > $(MEASURE)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | head -40; \
+	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | sed -n '1,40p'; \
 	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
 	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; };)) exit $$status
