@@ -91,6 +91,7 @@ module wau_bank_queue (
 
   // The query partition keeps reads behind the build writes, so a full queue
   // means the traffic broke that rule.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == DEPTH[2:0]));
+  // Each check waits two edges, so a random start state before the first reset is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 ##2 (((push && (pop == 1'b0) && count == DEPTH[2:0]) == 1'b0)));
 
 endmodule

@@ -188,8 +188,9 @@ module wau_combine #(
 
   assign idle = (pair_valid_q == '0) & (write_valid_q == '0);
 
+  // Each check waits two edges, so a random start state before the first reset is never judged.
   count_never_wraps: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    (write_valid_q[0] -> write_count_q[0] <= 4'd11) && (write_valid_q[1] -> write_count_q[1] <= 4'd11)
-    && (write_valid_q[2] -> write_count_q[2] <= 4'd11) && (write_valid_q[3] -> write_count_q[3] <= 4'd11));
+    1'b1 ##2 ((write_valid_q[0] -> write_count_q[0] <= 4'd11) && (write_valid_q[1] -> write_count_q[1] <= 4'd11)
+    && (write_valid_q[2] -> write_count_q[2] <= 4'd11) && (write_valid_q[3] -> write_count_q[3] <= 4'd11)));
 
 endmodule

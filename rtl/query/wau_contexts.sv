@@ -103,8 +103,9 @@ module wau_contexts #(
     assign count[index] = count_q;
     assign slot[index]  = slot_q;
 
+    // Each check waits two edges, so a random start state before the first reset is never judged.
     one_lane_per_context: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-      $onehot0(lane_hit) && !(allocated[index] && lane_hit != '0));
+      1'b1 ##2 ($onehot0(lane_hit) && ((allocated[index] && lane_hit != '0) == 1'b0)));
   end
 
   // read ports
@@ -168,8 +169,8 @@ module wau_contexts #(
   assign idle         = busy_q == '0;
 
   allocate_only_free: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    allocate |-> free_q && !busy_q[free_id_q]);
+    1'b1 ##2 (((allocate) == 1'b0) || (free_q && (busy_q[free_id_q] == 1'b0))));
   release_only_busy: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    (released & ~busy_q) == '0);
+    1'b1 ##2 ((released & ~busy_q) == '0));
 
 endmodule

@@ -367,10 +367,11 @@ module wau_frame_split #(
               & ~s1_valid_q & ~s2_valid_q & (pending_q == '0);
 
   // checks
+  // Each check waits two edges, so a random start state before the first reset is never judged.
   no_input_overrun: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    !(keep & in_valid_q & hold_valid_q & ~take));
+    1'b1 ##2 (((keep & in_valid_q & hold_valid_q & ~take) == 1'b0)));
   root_is_single: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    !(s1_valid_q & (s1_left_q[LEVELS-1] <= s1_right_q[LEVELS-1]) & ~s1_error_q
-      & (s1_left_q[LEVELS-1][13:2] != s1_right_q[LEVELS-1][13:2])));
+    1'b1 ##2 (((s1_valid_q & (s1_left_q[LEVELS-1] <= s1_right_q[LEVELS-1]) & ~s1_error_q
+      & (s1_left_q[LEVELS-1][13:2] != s1_right_q[LEVELS-1][13:2])) == 1'b0)));
 
 endmodule

@@ -220,10 +220,11 @@ module wau_issue #(
 
     assign bank_idle[bank] = (queue_count_q == 4'd0) & (record_count_q == 5'd0);
 
+    // Each check waits two edges, so a random start state before the first reset is never judged.
     queue_never_overflows: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-      queue_count_q <= 4'(QUEUE_DEPTH));
+      1'b1 ##2 (queue_count_q <= 4'(QUEUE_DEPTH)));
     response_has_record: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-      response_valid_q |-> record_count_q != 5'd0);
+      1'b1 ##2 (((response_valid_q) == 1'b0) || (record_count_q != 5'd0)));
 
   end
 

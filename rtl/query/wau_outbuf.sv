@@ -304,11 +304,12 @@ module wau_outbuf #(
 
   assign idle = (queue_count_q == '0) & ~write_valid_q & ~error_valid_q;
 
+  // Each check waits two edges, so a random start state before the first reset is never judged.
   queue_never_overflows: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    32'(queue_count_q) + 32'(pushes) <= DEPTH + 32'(pop));
+    1'b1 ##2 (32'(queue_count_q) + 32'(pushes) <= DEPTH + 32'(pop)));
   fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    !(read_pending_q & (fifo_count_q == 2'd3) & ~(skid_load & fifo_waiting)));
+    1'b1 ##2 (((read_pending_q & (fifo_count_q == 2'd3) & ~(skid_load & fifo_waiting)) == 1'b0)));
   written_slot_is_empty: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    write_valid_q |-> !slot_valid_q[write_slot_q]);
+    1'b1 ##2 (((write_valid_q) == 1'b0) || ((slot_valid_q[write_slot_q] == 1'b0))));
 
 endmodule

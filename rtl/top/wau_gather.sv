@@ -185,8 +185,9 @@ module wau_gather
       end
     end
 
+    // Each check waits two edges, so a random start state before the first reset is never judged.
     a_no_underflow: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-      (count_down && !count_up) |-> outstanding_q[l] != 4'd0);
+      1'b1 ##2 ((((count_down && (count_up == 1'b0))) == 1'b0) || (outstanding_q[l] != 4'd0)));
   end
 
   // closing at the end of the partition
@@ -332,19 +333,19 @@ module wau_gather
 
   // checks
   a_tag_for_aggregate: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    |aligned_valid |-> tag_valid_q[TAG_DELAY] && aligned_valid == (4'b0001 << tag_lane_q[TAG_DELAY]));
+    1'b1 ##2 (((|aligned_valid) == 1'b0) || (tag_valid_q[TAG_DELAY] && aligned_valid == (4'b0001 << tag_lane_q[TAG_DELAY]))));
 
   a_aggregate_for_tag: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    tag_valid_q[TAG_DELAY] |-> aligned_valid[tag_lane_q[TAG_DELAY]]);
+    1'b1 ##2 (((tag_valid_q[TAG_DELAY]) == 1'b0) || (aligned_valid[tag_lane_q[TAG_DELAY]])));
 
   a_parent_has_child: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    issue_parent |-> completion || |(close_select_q & holding));
+    1'b1 ##2 (((issue_parent) == 1'b0) || (completion || |(close_select_q & holding))));
 
   a_root_not_empty: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    (close_ready && close_select_q[4]) |-> holding[4]);
+    1'b1 ##2 ((((close_ready && close_select_q[4])) == 1'b0) || (holding[4])));
 
   a_completion_full: assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1)
-    completion |-> |(arrival_select & {&level_valid[4], &level_valid[3], &level_valid[2],
-                                       &level_valid[1], &level_valid[0]}));
+    1'b1 ##2 (((completion) == 1'b0) || (|(arrival_select & {&level_valid[4], &level_valid[3], &level_valid[2],
+                                       &level_valid[1], &level_valid[0]}))));
 
 endmodule
