@@ -514,17 +514,21 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through the synchronizer in ``wau_reset``
 (flops ``u_reset.sync_q[1:0]``, asynchronous clear), whose output is ``rst_sync_n``. In test
-mode a bypass mux makes ``rst_sync_n`` follow ``rst_n``. From there one register
-(``rst_pipe_n``) feeds the ``rst_n`` port of each partition and the top's own logic. Each
-partition registers that input once more (``rst_local_n``), and all other flops in it take a
-synchronous, active-low reset from that register, so that every scan flop has a scan twin. Only
-the synchronizers, the core-reset flag and the APB side's flops use asynchronous resets. The APB
-holding registers and the core-side read data register have no reset, so that a reset of one
-side during a handshake cannot change what the other side samples. Wide data registers whose
-valid bit is reset may also go without one.
+mode a bypass mux makes ``rst_sync_n`` follow ``rst_n``. From there a pipeline register
+(``rst_pipe_n``) feeds the ``rst_n`` port of each partition and the top's own logic. It has one
+copy for the top's units, one for each partition and one for station s2, so each copy can sit near
+what it resets. Every unit and partition registers its ``rst_n`` input once more
+(``rst_local_n``). These reset registers clear asynchronously and release on the clock, so the
+assertion of ``rst_n`` reaches every register of the unit before the next clock edge, and the
+release still takes two edges after ``rst_sync_n``. All other flops take a synchronous,
+active-low reset from ``rst_local_n``, so that every scan flop has a scan twin. The reset
+registers, the synchronizers and the core-reset flag keep their asynchronous clears and stay off
+the scan chains. The APB holding registers and the core-side read data register have no reset, so
+that a reset of one side during a handshake cannot change what the other side samples. Wide data
+registers whose valid bit is reset may also go without one.
 
 ``presetn`` is asserted asynchronously and released through a two-flop ``pclk`` synchronizer
-inside ``wau_apb`` (``preset_sync_q``), whose output clears the APB side's flops. In test mode
+inside ``wau_apb`` (``preset_sync_q``), whose output resets the APB side's flops synchronously and gates ``apb_pready`` low at once. In test mode
 the synchronizer is bypassed, as for ``rst_n``. ``presetn`` can therefore be released in any
 phase of ``pclk``, and the APB side leaves reset at the second ``pclk`` edge after it rises.
 
@@ -1158,3 +1162,15 @@ result. The latency run prints ``FIGURE round_trip_cycles N``, which must be at 
 measured workload figure is given under Context count. If a later change pushed the workload
 past 2.0, the bank's second macro pair could serve as a second read port, since level 0 and
 levels 1 to 5 sit in different pairs.
+
+The bank has a testbench of its own as well (``wau_bank_tb`` in ``tests/bank``), which drives the
+partition's ports directly. It keeps its own copy of the 512 words, meets reads with build writes
+in the same cycle and back to back so that the request queue fills, and checks every output in
+every cycle. The unit never sends a read beside a build write, so only this testbench reaches the
+queue's wait path.
+
+Besides the testbenches, two short checks of our own run in CI. The scan shift simulation pushes a
+walking one and an alternating pattern through every chain of a placed netlist in the ``shift``
+mode at 100 MHz and checks each chain's length and polarity. The four-state reset check runs the
+RTL top from unknown registers through both resets at their minimum lengths and checks that no
+control output is unknown afterwards.
