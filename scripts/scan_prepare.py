@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks a level's scan chain file against its placed netlist and writes the shift simulation inputs."""
+"""Checks a level's scan chain files against its netlists and writes the shift simulation inputs."""
 
 import argparse
 import os
@@ -20,6 +20,7 @@ class ChainError(Exception):
 
 
 def read_chains(path):
+    """Returns the chains of a chain file by index, each as its flops from scan_in on."""
     chains = {}
     seen = {}
     with open(path) as chain_file:
@@ -39,17 +40,15 @@ def read_chains(path):
 
     if not chains:
         raise ChainError(f"{path}: no chain entries")
-    if sorted(chains) != list(range(len(chains))):
-        raise ChainError(f"{path}: chain indices {sorted(chains)} are not 0 to {len(chains) - 1}")
-    ordered = []
-    for chain in range(len(chains)):
+    ordered = {}
+    for chain in sorted(chains):
         entries = sorted(chains[chain])
         positions = [position for position, _ in entries]
         if positions != list(range(len(entries))):
             raise ChainError(f"{path}: chain {chain} positions are not 0 to {len(entries) - 1}")
         if len(entries) > MAX_CHAIN_FLOPS:
             raise ChainError(f"chain {chain} has {len(entries)} flops, above the limit of {MAX_CHAIN_FLOPS}")
-        ordered.append([name for _, name in entries])
+        ordered[chain] = [name for _, name in entries]
     return ordered
 
 
@@ -69,22 +68,22 @@ def read_netlist(path):
     return lines, ports, cells
 
 
-def check(chains, ports, cells):
+def check(path, chains, ports, cells, width):
     for port in ("scan_in", "scan_out"):
         if port not in ports:
-            raise ChainError(f"the netlist has no port {port}")
-        if ports[port][1] != len(chains):
-            raise ChainError(f"{port} is {ports[port][1]} bits wide for {len(chains)} chains")
-    for chain, names in enumerate(chains):
+            raise ChainError(f"{path} has no port {port}")
+        if ports[port][1] != width:
+            raise ChainError(f"{path}: {port} is {ports[port][1]} bits wide for {width} chains")
+    for chain, names in chains.items():
         for position, name in enumerate(names):
             if name not in cells:
-                raise ChainError(f"chain {chain} position {position}: {name} is not in the netlist")
+                raise ChainError(f"chain {chain} position {position}: {name} is not in {path}")
             if not cells[name][0].startswith("SDFH"):
                 raise ChainError(f"chain {chain} position {position}: {name} is a {cells[name][0]}")
     scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDFH"))
-    chained = sum(len(names) for names in chains)
+    chained = sum(len(names) for names in chains.values())
     if scan_flops != chained:
-        raise ChainError(f"the netlist has {scan_flops} scan flops and the chains {chained}")
+        raise ChainError(f"{path} has {scan_flops} scan flops and its chain file {chained}")
 
 
 def bypass(lines, cells, chain, names):
@@ -110,10 +109,53 @@ def bypass(lines, cells, chain, names):
     return names[middle]
 
 
+def split_fields(text, count, option):
+    fields = text.split(":")
+    if len(fields) != count or not all(fields):
+        raise ChainError(f"{option} {text}: expected {count} fields separated by colons")
+    return fields
+
+
+def link_partitions(blocks, instances, top_cells, width):
+    """Reads each partition's netlist and chains and numbers their chains by the top's scan_in bits."""
+    partitions = {}
+    for text in blocks:
+        module, netlist, chain_path = split_fields(text, 3, "--block")
+        chains = read_chains(chain_path)
+        if sorted(chains) != list(range(len(chains))):
+            raise ChainError(f"{chain_path}: chain indices {sorted(chains)} are not 0 to {len(chains) - 1}")
+        lines, ports, cells = read_netlist(netlist)
+        check(netlist, chains, ports, cells, len(chains))
+        partitions[module] = (netlist, chain_path, lines, chains)
+
+    linked = {}
+    for text in instances:
+        instance, module, first = split_fields(text, 3, "--instance")
+        if module not in partitions:
+            raise ChainError(f"--instance {text}: no --block gives {module}")
+        if not first.isdigit():
+            raise ChainError(f"--instance {text}: {first} is not a scan_in bit")
+        if top_cells.get(instance, ("",))[0] != module:
+            raise ChainError(f"the top netlist has no instance {instance} of {module}")
+        for chain, names in partitions[module][3].items():
+            index = int(first) + chain
+            if index >= width:
+                raise ChainError(f"{instance} chain {chain} falls on scan_in[{index}], beyond the port")
+            if index in linked:
+                raise ChainError(f"scan_in[{index}] carries chain {linked[index][1]} of {linked[index][0]} "
+                                 f"and chain {chain} of {instance}")
+            linked[index] = (instance, chain, len(names))
+    return partitions, linked
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="placed netlist of the level")
+    parser.add_argument("--netlist", required=True, help="netlist of the level")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stitch")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE:NETLIST:CHAINS",
+                        help="partition netlist and chain file, linked below the level")
+    parser.add_argument("--instance", action="append", default=[], metavar="INSTANCE:MODULE:BIT",
+                        help="partition instance whose chain 0 is on this scan_in bit of the level")
     parser.add_argument("--out", required=True, help="folder for the simulation netlist and chain lengths")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="skip the middle flop of this chain in the simulation netlist (bad input)")
@@ -122,10 +164,22 @@ def main():
     try:
         chains = read_chains(args.chains)
         lines, ports, cells = read_netlist(args.netlist)
-        check(chains, ports, cells)
+        width = ports["scan_in"][1] if "scan_in" in ports else len(chains)
+        partitions, linked = link_partitions(args.block, args.instance, cells, width)
+        check(args.netlist, chains, ports, cells, width)
+
+        # Every scan_in bit carries exactly one chain, of the level or of a partition
+        taken = sorted(list(chains) + list(linked))
+        if taken != list(range(width)):
+            raise ChainError(f"chain indices {taken} are not 0 to {width - 1}")
+
         broken = None
         if args.break_chain is not None:
-            if not 0 <= args.break_chain < len(chains):
+            if args.break_chain in linked:
+                instance, chain, _ = linked[args.break_chain]
+                raise ChainError(f"chain {args.break_chain} is chain {chain} of {instance}, "
+                                 f"and only the level's own chains can be broken")
+            if args.break_chain not in chains:
                 raise ChainError(f"there is no chain {args.break_chain}")
             broken = bypass(lines, cells, args.break_chain, chains[args.break_chain])
     except (ChainError, OSError) as error:
@@ -134,30 +188,48 @@ def main():
 
     # The kit's cell models cover the RVT cells only. The LVT and SLVT cells have the same
     # function and pins, so the simulation copy names the RVT master instead.
+    netlists = [(args.netlist, lines)] + [(netlist, block_lines)
+                                          for netlist, _, block_lines, _ in partitions.values()]
     renamed = 0
-    for index, line in enumerate(lines):
-        cell = CELL_LINE.match(line)
-        if cell and cell.group(2) not in KEYWORDS and FLAVOUR.search(cell.group(2)):
-            master = FLAVOUR.sub("_ASAP7_75t_R", cell.group(2))
-            lines[index] = cell.group(1) + master + line[cell.end(2):]
-            renamed += 1
+    for _, netlist_lines in netlists:
+        for index, line in enumerate(netlist_lines):
+            cell = CELL_LINE.match(line)
+            if cell and cell.group(2) not in KEYWORDS and FLAVOUR.search(cell.group(2)):
+                master = FLAVOUR.sub("_ASAP7_75t_R", cell.group(2))
+                netlist_lines[index] = cell.group(1) + master + line[cell.end(2):]
+                renamed += 1
 
     os.makedirs(args.out, exist_ok=True)
-    source = os.path.relpath(args.netlist)
+    sources = ", ".join(os.path.relpath(netlist) for netlist, _ in netlists)
     with open(os.path.join(args.out, "netlist.v"), "w") as netlist:
-        netlist.write(f"// Generated by scripts/scan_prepare.py from {source} for the shift simulation\n")
+        netlist.write(f"// Generated by scripts/scan_prepare.py from {sources} for the shift simulation\n")
         if broken:
             netlist.write(f"// Bad input: {broken} is skipped on chain {args.break_chain}\n")
-        netlist.write("\n".join(lines))
-    with open(os.path.join(args.out, "chains.svh"), "w") as header:
-        header.write(f"// Generated by scripts/scan_prepare.py from {os.path.relpath(args.chains)}\n")
-        header.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
-        lengths = ", ".join(str(len(names)) for names in chains)
-        header.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
+        for _, netlist_lines in netlists:
+            netlist.write("\n".join(netlist_lines))
+            netlist.write("\n")
 
-    longest = max(len(names) for names in chains)
-    print(f"scan chains: {len(chains)} chains, {sum(len(names) for names in chains)} flops, "
-          f"longest {longest} (limit {MAX_CHAIN_FLOPS}), {renamed} cells mapped to RVT models")
+    lengths = [len(chains[index]) if index in chains else linked[index][2] for index in range(width)]
+    chain_sources = ", ".join([os.path.relpath(args.chains)] +
+                              [os.path.relpath(chain_path) for _, chain_path, _, _ in partitions.values()])
+    with open(os.path.join(args.out, "chains.svh"), "w") as header:
+        header.write(f"// Generated by scripts/scan_prepare.py from {chain_sources}\n")
+        header.write(f"localparam int CHAIN_COUNT = {width};\n")
+        header.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
+
+    # chain groups
+    for text in args.instance:
+        instance, module, first = text.split(":")
+        count = len(partitions[module][3])
+        print(f"scan chains: {instance} ({module}) chains 0 to {count - 1} on scan_in "
+              f"[{int(first) + count - 1}:{first}], {sum(lengths[int(first):int(first) + count])} flops")
+    if linked:
+        own = sorted(chains)
+        print(f"scan chains: top's own chains {own[0]} to {own[-1]}, "
+              f"{sum(len(names) for names in chains.values())} flops")
+
+    print(f"scan chains: {width} chains, {sum(lengths)} flops, longest {max(lengths)} "
+          f"(limit {MAX_CHAIN_FLOPS}), {renamed} cells mapped to RVT models")
     if broken:
         print(f"scan chains: bad input, {broken} skipped on chain {args.break_chain}")
     return 0

@@ -1,6 +1,6 @@
 # Scan shift simulation and four-state reset check
 
-SCAN_LEVELS := wau_bank wau_query
+SCAN_LEVELS := wau_bank wau_query telesto_wau
 SCAN_SIM := $(BUILD)/scan_sim
 XCHECK_DIR := $(BUILD)/xcheck
 
@@ -12,8 +12,32 @@ CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INV
 
 MACRO_MODELS_wau_bank := sim/fakeram_256x128.sv
 MACRO_MODELS_wau_query := sim/fakeregfile_128x64.sv
+MACRO_MODELS_telesto_wau := $(MACRO_MODELS_wau_bank) $(MACRO_MODELS_wau_query)
 LEVEL_DEFINE_wau_bank := LEVEL_WAU_BANK
 LEVEL_DEFINE_wau_query := LEVEL_WAU_QUERY
+LEVEL_DEFINE_telesto_wau := LEVEL_TELESTO_WAU
+
+# The routed netlist is used when it is at least as new as the chain file. Every placement
+# rewrites the chain file, and an older routed netlist need not match it.
+scan_netlist = $(if $(shell test -f $(BUILD)/$(1)/final.v && ! test $(BUILD)/$(1)/final.v -ot \
+  $(BUILD)/$(1)/scan_chains.txt && echo final),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/placed.v)
+
+# The unit top links its partitions' netlists below its own. Each partition instance takes
+# its chains from the given scan_in bit up, and the top's chain file numbers its own chains
+# by the remaining bits.
+SCAN_INSTANCES := u_bank0:wau_bank:0 u_bank1:wau_bank:4 u_bank2:wau_bank:8 u_bank3:wau_bank:12 \
+  u_query:wau_query:16
+scan_links_telesto_wau = $(foreach level,wau_bank wau_query, \
+  --block $(level):$(call scan_netlist,$(level)):$(BUILD)/$(level)/scan_chains.txt) \
+  $(addprefix --instance ,$(SCAN_INSTANCES))
+
+# Bad inputs: the chain that is broken and the chain that is stretched past the limit
+SCAN_BROKEN_CHAIN_wau_bank := 1
+SCAN_BROKEN_CHAIN_wau_query := 1
+SCAN_BROKEN_CHAIN_telesto_wau := 28
+SCAN_LONG_CHAIN_wau_bank := 0
+SCAN_LONG_CHAIN_wau_query := 0
+SCAN_LONG_CHAIN_telesto_wau := 36
 
 # $(1) work folder, $(2) summary name. Shows the bench's lines, then fails on a bad exit
 # status or when the summary does not report every check passed.
@@ -28,8 +52,8 @@ endef
 # $(1) level, $(2) work folder, $(3) extra options of the preparation script
 define scan_sim_run
 	rm -rf $(2) && mkdir -p $(2)
-	$(PYTHON) scripts/scan_prepare.py --netlist $(BUILD)/$(1)/placed.v \
-	  --chains $(BUILD)/$(1)/scan_chains.txt --out $(2) $(3)
+	$(PYTHON) scripts/scan_prepare.py --netlist $(call scan_netlist,$(1)) \
+	  --chains $(BUILD)/$(1)/scan_chains.txt $(scan_links_$(1)) --out $(2) $(3)
 	$(call sim_recipe,$(2),scan_tb,$(LEVEL_DEFINE_$(1)),$(2),tests/scan/scan_tb.sv $(2)/netlist.v \
 	  $(MACRO_MODELS_$(1)),$(CELL_MODELS))
 endef
@@ -37,32 +61,34 @@ endef
 .PHONY: $(foreach level,$(SCAN_LEVELS),scan-sim-$(level) run-scan-sim-$(level) \
   scan-sim-bad-$(level) run-scan-sim-bad-$(level)) xcheck xcheck-bad
 
-# Scan shift of a placed partition
+# Scan shift of a placed or routed level. The top also needs its partitions' routed netlists.
 $(addprefix scan-sim-,$(SCAN_LEVELS)): scan-sim-%: place-%
 	$(MAKE) --no-print-directory run-scan-sim-$*
+
+scan-sim-telesto_wau scan-sim-bad-telesto_wau: $(addprefix final-,wau_bank wau_query)
 
 $(addprefix run-scan-sim-,$(SCAN_LEVELS)): run-scan-sim-%:
 	$(call scan_sim_run,$*,$(SCAN_SIM)/$*)
 	$(call sim_verdict,$(SCAN_SIM)/$*,scan shift)
 
-# The shift simulation must fail on chain 1 alone when one of its flops is skipped, and the
-# preparation must refuse a chain of 501 flops.
+# The shift simulation must fail on the broken chain alone when one of its flops is skipped,
+# and the preparation must refuse a chain of 501 flops.
 $(addprefix scan-sim-bad-,$(SCAN_LEVELS)): scan-sim-bad-%: place-%
 	$(MAKE) --no-print-directory run-scan-sim-bad-$*
 
 $(addprefix run-scan-sim-bad-,$(SCAN_LEVELS)): run-scan-sim-bad-%:
-	$(call scan_sim_run,$*,$(SCAN_SIM)/$*_bad,--break-chain 1)
+	$(call scan_sim_run,$*,$(SCAN_SIM)/$*_bad,--break-chain $(SCAN_BROKEN_CHAIN_$*))
 	grep -E '^(scan shift:|chain [0-9]+:)' $(SCAN_SIM)/$*_bad/sim.log
 	test "$$(cat $(SCAN_SIM)/$*_bad/sim.status)" != 0
-	grep -qE '^chain 1: [0-9]+ flops: FAIL' $(SCAN_SIM)/$*_bad/sim.log
+	grep -qE '^chain $(SCAN_BROKEN_CHAIN_$*): [0-9]+ flops: FAIL' $(SCAN_SIM)/$*_bad/sim.log
 	grep -qE '^scan shift: [0-9]+ passed, 1 failed$$' $(SCAN_SIM)/$*_bad/sim.log
-	awk '!/^#/ && $$1 == 0 { last = $$2 } { print } \
-	  END { for (position = last + 1; position <= 500; position++) print 0, position, "extra_" position }' \
+	awk -v chain=$(SCAN_LONG_CHAIN_$*) '!/^#/ && $$1 == chain { last = $$2 } { print } \
+	  END { for (position = last + 1; position <= 500; position++) print chain, position, "extra_" position }' \
 	  $(BUILD)/$*/scan_chains.txt > $(SCAN_SIM)/$*_bad/long_chains.txt
-	! $(PYTHON) scripts/scan_prepare.py --netlist $(BUILD)/$*/placed.v \
+	! $(PYTHON) scripts/scan_prepare.py --netlist $(call scan_netlist,$*) $(scan_links_$*) \
 	  --chains $(SCAN_SIM)/$*_bad/long_chains.txt --out $(SCAN_SIM)/$*_bad/long > $(SCAN_SIM)/$*_bad/long.txt
 	cat $(SCAN_SIM)/$*_bad/long.txt
-	grep -q 'FAIL chain 0 has 501 flops, above the limit of 500' $(SCAN_SIM)/$*_bad/long.txt
+	grep -q 'FAIL chain $(SCAN_LONG_CHAIN_$*) has 501 flops, above the limit of 500' $(SCAN_SIM)/$*_bad/long.txt
 	echo "scan-sim-bad-$*: broken chain and long chain caught"
 
 # Four-state reset check of the RTL top. The clock gate wrapper instantiates the kit's ICG

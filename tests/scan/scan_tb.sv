@@ -45,6 +45,17 @@ module scan_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+`ifdef LEVEL_TELESTO_WAU
+  // pclk has the shift period of clk but its own phase, since the two clocks are unrelated.
+  // Each pclk edge still falls between two sampling points, so both count the same cycles.
+  logic pclk = 1'b0;
+
+  initial begin
+    #(PERIOD / 4);
+    forever #(PERIOD / 2) pclk = ~pclk;
+  end
+`endif
+
   // device under test, shift mode
 `ifdef LEVEL_WAU_BANK
   wau_bank dut (
@@ -86,8 +97,31 @@ module scan_tb;
     .ctl_clear_errors     (1'b0),
     .ctl_clear_round_trip (1'b0)
   );
+`elsif LEVEL_TELESTO_WAU
+  telesto_wau dut (
+    .clk             (clk),
+    .rst_n           (1'b1),
+    .pclk            (pclk),
+    .presetn         (1'b1),
+    .scan_en         (scan_en),
+    .test_mode       (1'b1),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .s_row_tdata     (64'd0),
+    .s_row_tvalid    (1'b0),
+    .s_row_tlast     (1'b0),
+    .s_frame_tdata   (32'd0),
+    .s_frame_tvalid  (1'b0),
+    .s_frame_tlast   (1'b0),
+    .m_result_tready (1'b0),
+    .apb_psel        (1'b0),
+    .apb_penable     (1'b0),
+    .apb_pwrite      (1'b0),
+    .apb_paddr       (12'd0),
+    .apb_pwdata      (32'd0)
+  );
 `else
-  initial $fatal(1, "no level given: define LEVEL_WAU_BANK or LEVEL_WAU_QUERY");
+  initial $fatal(1, "no level given: define LEVEL_WAU_BANK, LEVEL_WAU_QUERY or LEVEL_TELESTO_WAU");
 `endif
 
   // Every stage inverts, so scan_out shows the stream delayed by the chain length and inverted
