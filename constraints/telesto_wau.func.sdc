@@ -51,16 +51,24 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Scan ports
 # Chains 0 to 35 run on clk and chain 36 on pclk. In this mode they only carry functional paths
-# into the first scan flop and out of the last, given half a cycle outside.
+# into the first scan flop and out of the last. We give them 40% of the cycle outside rather than
+# half, because bank 3's chains run as plain wires from the west edge to its south pins 400 um
+# away, which a buffered wire crosses in about 230 ps, and half a cycle outside left them 30 ps
+# short. Nothing outside uses these ports at speed in this mode.
 set core_scan_in [port_bits scan_in 0 35]
 set core_scan_out [port_bits scan_out 0 35]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $core_scan_in
+set_input_delay {*}$outside -max [expr {0.4 * $period}] $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max [expr {0.5 * $period}] $core_scan_out
+set_output_delay {*}$outside -max [expr {0.4 * $period}] $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 if {[info exists ::env(SCAN_FREE)]} {
     set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    # scan_en switches only in the shift mode, whose clocks run at 10 ns, so its setup gets four
+    # clk cycles here and its hold stays on the launching edge. At one cycle, repair of its
+    # 400 um tree to station s2 and bank 3 ended worse than it began and was taken back.
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 3 -from [get_ports scan_en]
     # scan_en is timed against clk only. Its paths into the pclk flops have no common period
     # with clk here, and they are timed in the shift mode, where both clocks run at 10 ns.
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]

@@ -266,8 +266,10 @@ def transform_box(box, orient, width, height):
     return [min(xs), min(ys), max(xs), max(ys)]
 
 
-def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlap(a, b, tolerance=1e-6):
+    # Boxes that only touch do not overlap, even where the sums of a DEF origin and a size round apart
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and
+            a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def inside(inner, outer, slack=0.0):
@@ -641,7 +643,8 @@ def check_top_regions(report, design, masters, geometry):
                 members[station] += 1
                 if not inside(box, regions[area], 0.001):
                     misplaced[station].append(name)
-    report.check("top cells", not stray, f"{len(stray)} top cells outside the corner, column, c2 and south channel" +
+    report.check("top cells", not stray, f"{len(stray)} top cells outside the regions "
+                 f"{', '.join(geometry['top_cell_regions'].split())}" +
                  (f", such as {stray[0]}" if stray else ""))
     for station, area in sorted(stations.items()):
         report.check("stations", members[station] > 0 and not misplaced[station],

@@ -2,6 +2,9 @@
 include = "signoff/telesto_wau.limits.toml"
 design = "design.json"
 
+# The merged GDS holds every partition, so the decks and extraction take longer than at a partition
+patience = 3
+
 [files]
 synth = "build/telesto_wau/synth.v"
 def = "build/telesto_wau/final.def"
@@ -15,17 +18,18 @@ sdc = ["constraints/telesto_wau.func.sdc"]
 name = "shift"
 sdc = ["constraints/telesto_wau.shift.sdc"]
 
-# Port budgets that the specification leaves to us: the scan ports in the functional mode, and
-# every port in the shift mode, where the tester drives and samples 30% of the cycle from the edge
+# Port budgets that the specification leaves to us: the scan ports in the functional mode, 40% of
+# the cycle outside, because bank 3's chains cross the whole unit as wires, and every port in the
+# shift mode, where the tester drives and samples 30% of the cycle from the edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 40]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_pct = [0, 50]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = "*"
@@ -100,6 +104,13 @@ reason = "APB reset pin, asserted asynchronously"
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.rst_pipe_n", "u_ingest.*"]
+modes = ["func"]
+reason = "rst_n reaches these only through the core reset synchronizer's clear: its fall clears the reset pipeline copies at once and forces the ingest's readies low while the same reset clears the ingest's registers, and the release comes from the synchronizer's clocked output"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode takes rst_n straight to the reset pipeline and holds the core-in-reset flag released, and the tester keeps both resets high through the shift"
@@ -108,6 +119,17 @@ reason = "test mode takes rst_n straight to the reset pipeline and holds the cor
 scheme = "static"
 from = ["test_mode"]
 reason = "test mode pin, held at 0 in use and at 1 for the whole test"
+
+# The APB registers take only bits 2:0 of a write
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+    "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+    "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+    "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "no writable APB register field is wider than three bits, so the APB slave reads only bits 2:0 of a write"
 
 # Scan chains are stitched after the floorplan. Functional mode holds scan_en low, and the shift
 # mode is the project's own to test.
@@ -120,35 +142,35 @@ reason = "scan chains are stitched after the floorplan, and scan_out is tied low
 # Supply feed points at the assumed bump sites. Each rail has 16 um pads on a 50 um grid, VDD pads
 # centred at x = 25 + 50i and VSS pads at x = 50 + 50i, both at y = 25 + 50j, which fills the
 # 460 x 184 um outline with 36 pads a rail. The points lie on every M9 strap of the rail that is
-# wholly under a pad (VDD straps centred at x = 2.8 + 10k, VSS at x = 6.0 + 10k, as the power grid
-# places them), at the pad's centre and 6 um above and below it. The partitions are fed at their
-# own M6 pins.
+# wholly under a pad (VSS straps centred at x = 2.0 + 10k, VDD at x = 5.2 + 10k, as the power grid
+# places them), at the pad's centre and 6 um above and below it. This leaves one strap a pad for
+# each rail. The partitions are fed at their own M6 pins.
 [power.sources]
 VDD = [
-    ["M9", 22.8, 19.0], ["M9", 72.8, 19.0], ["M9", 122.8, 19.0], ["M9", 172.8, 19.0], ["M9", 222.8, 19.0], ["M9", 272.8, 19.0], ["M9", 322.8, 19.0], ["M9", 372.8, 19.0], ["M9", 422.8, 19.0],
-    ["M9", 22.8, 25.0], ["M9", 72.8, 25.0], ["M9", 122.8, 25.0], ["M9", 172.8, 25.0], ["M9", 222.8, 25.0], ["M9", 272.8, 25.0], ["M9", 322.8, 25.0], ["M9", 372.8, 25.0], ["M9", 422.8, 25.0],
-    ["M9", 22.8, 31.0], ["M9", 72.8, 31.0], ["M9", 122.8, 31.0], ["M9", 172.8, 31.0], ["M9", 222.8, 31.0], ["M9", 272.8, 31.0], ["M9", 322.8, 31.0], ["M9", 372.8, 31.0], ["M9", 422.8, 31.0],
-    ["M9", 22.8, 69.0], ["M9", 72.8, 69.0], ["M9", 122.8, 69.0], ["M9", 172.8, 69.0], ["M9", 222.8, 69.0], ["M9", 272.8, 69.0], ["M9", 322.8, 69.0], ["M9", 372.8, 69.0], ["M9", 422.8, 69.0],
-    ["M9", 22.8, 75.0], ["M9", 72.8, 75.0], ["M9", 122.8, 75.0], ["M9", 172.8, 75.0], ["M9", 222.8, 75.0], ["M9", 272.8, 75.0], ["M9", 322.8, 75.0], ["M9", 372.8, 75.0], ["M9", 422.8, 75.0],
-    ["M9", 22.8, 81.0], ["M9", 72.8, 81.0], ["M9", 122.8, 81.0], ["M9", 172.8, 81.0], ["M9", 222.8, 81.0], ["M9", 272.8, 81.0], ["M9", 322.8, 81.0], ["M9", 372.8, 81.0], ["M9", 422.8, 81.0],
-    ["M9", 22.8, 119.0], ["M9", 72.8, 119.0], ["M9", 122.8, 119.0], ["M9", 172.8, 119.0], ["M9", 222.8, 119.0], ["M9", 272.8, 119.0], ["M9", 322.8, 119.0], ["M9", 372.8, 119.0], ["M9", 422.8, 119.0],
-    ["M9", 22.8, 125.0], ["M9", 72.8, 125.0], ["M9", 122.8, 125.0], ["M9", 172.8, 125.0], ["M9", 222.8, 125.0], ["M9", 272.8, 125.0], ["M9", 322.8, 125.0], ["M9", 372.8, 125.0], ["M9", 422.8, 125.0],
-    ["M9", 22.8, 131.0], ["M9", 72.8, 131.0], ["M9", 122.8, 131.0], ["M9", 172.8, 131.0], ["M9", 222.8, 131.0], ["M9", 272.8, 131.0], ["M9", 322.8, 131.0], ["M9", 372.8, 131.0], ["M9", 422.8, 131.0],
-    ["M9", 22.8, 169.0], ["M9", 72.8, 169.0], ["M9", 122.8, 169.0], ["M9", 172.8, 169.0], ["M9", 222.8, 169.0], ["M9", 272.8, 169.0], ["M9", 322.8, 169.0], ["M9", 372.8, 169.0], ["M9", 422.8, 169.0],
-    ["M9", 22.8, 175.0], ["M9", 72.8, 175.0], ["M9", 122.8, 175.0], ["M9", 172.8, 175.0], ["M9", 222.8, 175.0], ["M9", 272.8, 175.0], ["M9", 322.8, 175.0], ["M9", 372.8, 175.0], ["M9", 422.8, 175.0],
-    ["M9", 22.8, 181.0], ["M9", 72.8, 181.0], ["M9", 122.8, 181.0], ["M9", 172.8, 181.0], ["M9", 222.8, 181.0], ["M9", 272.8, 181.0], ["M9", 322.8, 181.0], ["M9", 372.8, 181.0], ["M9", 422.8, 181.0],
+    ["M9", 25.2, 19.0], ["M9", 75.2, 19.0], ["M9", 125.2, 19.0], ["M9", 175.2, 19.0], ["M9", 225.2, 19.0], ["M9", 275.2, 19.0], ["M9", 325.2, 19.0], ["M9", 375.2, 19.0], ["M9", 425.2, 19.0],
+    ["M9", 25.2, 25.0], ["M9", 75.2, 25.0], ["M9", 125.2, 25.0], ["M9", 175.2, 25.0], ["M9", 225.2, 25.0], ["M9", 275.2, 25.0], ["M9", 325.2, 25.0], ["M9", 375.2, 25.0], ["M9", 425.2, 25.0],
+    ["M9", 25.2, 31.0], ["M9", 75.2, 31.0], ["M9", 125.2, 31.0], ["M9", 175.2, 31.0], ["M9", 225.2, 31.0], ["M9", 275.2, 31.0], ["M9", 325.2, 31.0], ["M9", 375.2, 31.0], ["M9", 425.2, 31.0],
+    ["M9", 25.2, 69.0], ["M9", 75.2, 69.0], ["M9", 125.2, 69.0], ["M9", 175.2, 69.0], ["M9", 225.2, 69.0], ["M9", 275.2, 69.0], ["M9", 325.2, 69.0], ["M9", 375.2, 69.0], ["M9", 425.2, 69.0],
+    ["M9", 25.2, 75.0], ["M9", 75.2, 75.0], ["M9", 125.2, 75.0], ["M9", 175.2, 75.0], ["M9", 225.2, 75.0], ["M9", 275.2, 75.0], ["M9", 325.2, 75.0], ["M9", 375.2, 75.0], ["M9", 425.2, 75.0],
+    ["M9", 25.2, 81.0], ["M9", 75.2, 81.0], ["M9", 125.2, 81.0], ["M9", 175.2, 81.0], ["M9", 225.2, 81.0], ["M9", 275.2, 81.0], ["M9", 325.2, 81.0], ["M9", 375.2, 81.0], ["M9", 425.2, 81.0],
+    ["M9", 25.2, 119.0], ["M9", 75.2, 119.0], ["M9", 125.2, 119.0], ["M9", 175.2, 119.0], ["M9", 225.2, 119.0], ["M9", 275.2, 119.0], ["M9", 325.2, 119.0], ["M9", 375.2, 119.0], ["M9", 425.2, 119.0],
+    ["M9", 25.2, 125.0], ["M9", 75.2, 125.0], ["M9", 125.2, 125.0], ["M9", 175.2, 125.0], ["M9", 225.2, 125.0], ["M9", 275.2, 125.0], ["M9", 325.2, 125.0], ["M9", 375.2, 125.0], ["M9", 425.2, 125.0],
+    ["M9", 25.2, 131.0], ["M9", 75.2, 131.0], ["M9", 125.2, 131.0], ["M9", 175.2, 131.0], ["M9", 225.2, 131.0], ["M9", 275.2, 131.0], ["M9", 325.2, 131.0], ["M9", 375.2, 131.0], ["M9", 425.2, 131.0],
+    ["M9", 25.2, 169.0], ["M9", 75.2, 169.0], ["M9", 125.2, 169.0], ["M9", 175.2, 169.0], ["M9", 225.2, 169.0], ["M9", 275.2, 169.0], ["M9", 325.2, 169.0], ["M9", 375.2, 169.0], ["M9", 425.2, 169.0],
+    ["M9", 25.2, 175.0], ["M9", 75.2, 175.0], ["M9", 125.2, 175.0], ["M9", 175.2, 175.0], ["M9", 225.2, 175.0], ["M9", 275.2, 175.0], ["M9", 325.2, 175.0], ["M9", 375.2, 175.0], ["M9", 425.2, 175.0],
+    ["M9", 25.2, 181.0], ["M9", 75.2, 181.0], ["M9", 125.2, 181.0], ["M9", 175.2, 181.0], ["M9", 225.2, 181.0], ["M9", 275.2, 181.0], ["M9", 325.2, 181.0], ["M9", 375.2, 181.0], ["M9", 425.2, 181.0],
 ]
 VSS = [
-    ["M9", 46.0, 19.0], ["M9", 56.0, 19.0], ["M9", 96.0, 19.0], ["M9", 106.0, 19.0], ["M9", 146.0, 19.0], ["M9", 156.0, 19.0], ["M9", 196.0, 19.0], ["M9", 206.0, 19.0], ["M9", 246.0, 19.0], ["M9", 256.0, 19.0], ["M9", 296.0, 19.0], ["M9", 306.0, 19.0], ["M9", 346.0, 19.0], ["M9", 356.0, 19.0], ["M9", 396.0, 19.0], ["M9", 406.0, 19.0], ["M9", 446.0, 19.0], ["M9", 456.0, 19.0],
-    ["M9", 46.0, 25.0], ["M9", 56.0, 25.0], ["M9", 96.0, 25.0], ["M9", 106.0, 25.0], ["M9", 146.0, 25.0], ["M9", 156.0, 25.0], ["M9", 196.0, 25.0], ["M9", 206.0, 25.0], ["M9", 246.0, 25.0], ["M9", 256.0, 25.0], ["M9", 296.0, 25.0], ["M9", 306.0, 25.0], ["M9", 346.0, 25.0], ["M9", 356.0, 25.0], ["M9", 396.0, 25.0], ["M9", 406.0, 25.0], ["M9", 446.0, 25.0], ["M9", 456.0, 25.0],
-    ["M9", 46.0, 31.0], ["M9", 56.0, 31.0], ["M9", 96.0, 31.0], ["M9", 106.0, 31.0], ["M9", 146.0, 31.0], ["M9", 156.0, 31.0], ["M9", 196.0, 31.0], ["M9", 206.0, 31.0], ["M9", 246.0, 31.0], ["M9", 256.0, 31.0], ["M9", 296.0, 31.0], ["M9", 306.0, 31.0], ["M9", 346.0, 31.0], ["M9", 356.0, 31.0], ["M9", 396.0, 31.0], ["M9", 406.0, 31.0], ["M9", 446.0, 31.0], ["M9", 456.0, 31.0],
-    ["M9", 46.0, 69.0], ["M9", 56.0, 69.0], ["M9", 96.0, 69.0], ["M9", 106.0, 69.0], ["M9", 146.0, 69.0], ["M9", 156.0, 69.0], ["M9", 196.0, 69.0], ["M9", 206.0, 69.0], ["M9", 246.0, 69.0], ["M9", 256.0, 69.0], ["M9", 296.0, 69.0], ["M9", 306.0, 69.0], ["M9", 346.0, 69.0], ["M9", 356.0, 69.0], ["M9", 396.0, 69.0], ["M9", 406.0, 69.0], ["M9", 446.0, 69.0], ["M9", 456.0, 69.0],
-    ["M9", 46.0, 75.0], ["M9", 56.0, 75.0], ["M9", 96.0, 75.0], ["M9", 106.0, 75.0], ["M9", 146.0, 75.0], ["M9", 156.0, 75.0], ["M9", 196.0, 75.0], ["M9", 206.0, 75.0], ["M9", 246.0, 75.0], ["M9", 256.0, 75.0], ["M9", 296.0, 75.0], ["M9", 306.0, 75.0], ["M9", 346.0, 75.0], ["M9", 356.0, 75.0], ["M9", 396.0, 75.0], ["M9", 406.0, 75.0], ["M9", 446.0, 75.0], ["M9", 456.0, 75.0],
-    ["M9", 46.0, 81.0], ["M9", 56.0, 81.0], ["M9", 96.0, 81.0], ["M9", 106.0, 81.0], ["M9", 146.0, 81.0], ["M9", 156.0, 81.0], ["M9", 196.0, 81.0], ["M9", 206.0, 81.0], ["M9", 246.0, 81.0], ["M9", 256.0, 81.0], ["M9", 296.0, 81.0], ["M9", 306.0, 81.0], ["M9", 346.0, 81.0], ["M9", 356.0, 81.0], ["M9", 396.0, 81.0], ["M9", 406.0, 81.0], ["M9", 446.0, 81.0], ["M9", 456.0, 81.0],
-    ["M9", 46.0, 119.0], ["M9", 56.0, 119.0], ["M9", 96.0, 119.0], ["M9", 106.0, 119.0], ["M9", 146.0, 119.0], ["M9", 156.0, 119.0], ["M9", 196.0, 119.0], ["M9", 206.0, 119.0], ["M9", 246.0, 119.0], ["M9", 256.0, 119.0], ["M9", 296.0, 119.0], ["M9", 306.0, 119.0], ["M9", 346.0, 119.0], ["M9", 356.0, 119.0], ["M9", 396.0, 119.0], ["M9", 406.0, 119.0], ["M9", 446.0, 119.0], ["M9", 456.0, 119.0],
-    ["M9", 46.0, 125.0], ["M9", 56.0, 125.0], ["M9", 96.0, 125.0], ["M9", 106.0, 125.0], ["M9", 146.0, 125.0], ["M9", 156.0, 125.0], ["M9", 196.0, 125.0], ["M9", 206.0, 125.0], ["M9", 246.0, 125.0], ["M9", 256.0, 125.0], ["M9", 296.0, 125.0], ["M9", 306.0, 125.0], ["M9", 346.0, 125.0], ["M9", 356.0, 125.0], ["M9", 396.0, 125.0], ["M9", 406.0, 125.0], ["M9", 446.0, 125.0], ["M9", 456.0, 125.0],
-    ["M9", 46.0, 131.0], ["M9", 56.0, 131.0], ["M9", 96.0, 131.0], ["M9", 106.0, 131.0], ["M9", 146.0, 131.0], ["M9", 156.0, 131.0], ["M9", 196.0, 131.0], ["M9", 206.0, 131.0], ["M9", 246.0, 131.0], ["M9", 256.0, 131.0], ["M9", 296.0, 131.0], ["M9", 306.0, 131.0], ["M9", 346.0, 131.0], ["M9", 356.0, 131.0], ["M9", 396.0, 131.0], ["M9", 406.0, 131.0], ["M9", 446.0, 131.0], ["M9", 456.0, 131.0],
-    ["M9", 46.0, 169.0], ["M9", 56.0, 169.0], ["M9", 96.0, 169.0], ["M9", 106.0, 169.0], ["M9", 146.0, 169.0], ["M9", 156.0, 169.0], ["M9", 196.0, 169.0], ["M9", 206.0, 169.0], ["M9", 246.0, 169.0], ["M9", 256.0, 169.0], ["M9", 296.0, 169.0], ["M9", 306.0, 169.0], ["M9", 346.0, 169.0], ["M9", 356.0, 169.0], ["M9", 396.0, 169.0], ["M9", 406.0, 169.0], ["M9", 446.0, 169.0], ["M9", 456.0, 169.0],
-    ["M9", 46.0, 175.0], ["M9", 56.0, 175.0], ["M9", 96.0, 175.0], ["M9", 106.0, 175.0], ["M9", 146.0, 175.0], ["M9", 156.0, 175.0], ["M9", 196.0, 175.0], ["M9", 206.0, 175.0], ["M9", 246.0, 175.0], ["M9", 256.0, 175.0], ["M9", 296.0, 175.0], ["M9", 306.0, 175.0], ["M9", 346.0, 175.0], ["M9", 356.0, 175.0], ["M9", 396.0, 175.0], ["M9", 406.0, 175.0], ["M9", 446.0, 175.0], ["M9", 456.0, 175.0],
-    ["M9", 46.0, 181.0], ["M9", 56.0, 181.0], ["M9", 96.0, 181.0], ["M9", 106.0, 181.0], ["M9", 146.0, 181.0], ["M9", 156.0, 181.0], ["M9", 196.0, 181.0], ["M9", 206.0, 181.0], ["M9", 246.0, 181.0], ["M9", 256.0, 181.0], ["M9", 296.0, 181.0], ["M9", 306.0, 181.0], ["M9", 346.0, 181.0], ["M9", 356.0, 181.0], ["M9", 396.0, 181.0], ["M9", 406.0, 181.0], ["M9", 446.0, 181.0], ["M9", 456.0, 181.0],
+    ["M9", 52.0, 19.0], ["M9", 102.0, 19.0], ["M9", 152.0, 19.0], ["M9", 202.0, 19.0], ["M9", 252.0, 19.0], ["M9", 302.0, 19.0], ["M9", 352.0, 19.0], ["M9", 402.0, 19.0], ["M9", 452.0, 19.0],
+    ["M9", 52.0, 25.0], ["M9", 102.0, 25.0], ["M9", 152.0, 25.0], ["M9", 202.0, 25.0], ["M9", 252.0, 25.0], ["M9", 302.0, 25.0], ["M9", 352.0, 25.0], ["M9", 402.0, 25.0], ["M9", 452.0, 25.0],
+    ["M9", 52.0, 31.0], ["M9", 102.0, 31.0], ["M9", 152.0, 31.0], ["M9", 202.0, 31.0], ["M9", 252.0, 31.0], ["M9", 302.0, 31.0], ["M9", 352.0, 31.0], ["M9", 402.0, 31.0], ["M9", 452.0, 31.0],
+    ["M9", 52.0, 69.0], ["M9", 102.0, 69.0], ["M9", 152.0, 69.0], ["M9", 202.0, 69.0], ["M9", 252.0, 69.0], ["M9", 302.0, 69.0], ["M9", 352.0, 69.0], ["M9", 402.0, 69.0], ["M9", 452.0, 69.0],
+    ["M9", 52.0, 75.0], ["M9", 102.0, 75.0], ["M9", 152.0, 75.0], ["M9", 202.0, 75.0], ["M9", 252.0, 75.0], ["M9", 302.0, 75.0], ["M9", 352.0, 75.0], ["M9", 402.0, 75.0], ["M9", 452.0, 75.0],
+    ["M9", 52.0, 81.0], ["M9", 102.0, 81.0], ["M9", 152.0, 81.0], ["M9", 202.0, 81.0], ["M9", 252.0, 81.0], ["M9", 302.0, 81.0], ["M9", 352.0, 81.0], ["M9", 402.0, 81.0], ["M9", 452.0, 81.0],
+    ["M9", 52.0, 119.0], ["M9", 102.0, 119.0], ["M9", 152.0, 119.0], ["M9", 202.0, 119.0], ["M9", 252.0, 119.0], ["M9", 302.0, 119.0], ["M9", 352.0, 119.0], ["M9", 402.0, 119.0], ["M9", 452.0, 119.0],
+    ["M9", 52.0, 125.0], ["M9", 102.0, 125.0], ["M9", 152.0, 125.0], ["M9", 202.0, 125.0], ["M9", 252.0, 125.0], ["M9", 302.0, 125.0], ["M9", 352.0, 125.0], ["M9", 402.0, 125.0], ["M9", 452.0, 125.0],
+    ["M9", 52.0, 131.0], ["M9", 102.0, 131.0], ["M9", 152.0, 131.0], ["M9", 202.0, 131.0], ["M9", 252.0, 131.0], ["M9", 302.0, 131.0], ["M9", 352.0, 131.0], ["M9", 402.0, 131.0], ["M9", 452.0, 131.0],
+    ["M9", 52.0, 169.0], ["M9", 102.0, 169.0], ["M9", 152.0, 169.0], ["M9", 202.0, 169.0], ["M9", 252.0, 169.0], ["M9", 302.0, 169.0], ["M9", 352.0, 169.0], ["M9", 402.0, 169.0], ["M9", 452.0, 169.0],
+    ["M9", 52.0, 175.0], ["M9", 102.0, 175.0], ["M9", 152.0, 175.0], ["M9", 202.0, 175.0], ["M9", 252.0, 175.0], ["M9", 302.0, 175.0], ["M9", 352.0, 175.0], ["M9", 402.0, 175.0], ["M9", 452.0, 175.0],
+    ["M9", 52.0, 181.0], ["M9", 102.0, 181.0], ["M9", 152.0, 181.0], ["M9", 202.0, 181.0], ["M9", 252.0, 181.0], ["M9", 302.0, 181.0], ["M9", 352.0, 181.0], ["M9", 402.0, 181.0], ["M9", 452.0, 181.0],
 ]

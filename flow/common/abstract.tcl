@@ -30,4 +30,37 @@ read_spef $results/6_final.spef
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
+
+  # Obstructions clipped to the outline
+  # The writer bloats the obstructions 23 nm below the south edge, which covers the south pins
+  # from outside and leaves the top no way in. We cut every OBS rectangle back to the SIZE box.
+  set lef [open $results/$design.lef]
+  set lines [split [read $lef] \n]
+  close $lef
+  set width {}
+  set clipped 0
+  set in_obstruction 0
+  set output {}
+  foreach line $lines {
+    regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      if {$width eq ""} {
+        utl::error FLW 7141 "Abstract of $design has no SIZE ahead of its obstructions."
+      }
+      set box [list [expr {max($x0, 0)}] [expr {max($y0, 0)}] [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+      if {$box ne [list $x0 $y0 $x1 $y1]} {
+        incr clipped
+        set line "$indent[join $box { }] ;"
+      }
+    }
+    lappend output $line
+  }
+  set lef [open $results/$design.lef w]
+  puts -nonewline $lef [join $output \n]
+  close $lef
+  utl::info FLW 7142 "Abstract of $design: $clipped obstruction rectangles clipped to $width x $height um."
 }

@@ -8,33 +8,40 @@ namespace eval ::geometry {
   variable unit_height 184.0
 
   # Regions of the unit as {x0 y0 x1 y1}
+  # The query partition keeps 1 um from the west edge and bank 3 ends 9 um short of the east
+  # edge, so that the top's wires reach the partitions' outer pins. The east strip holds the tie
+  # cells of bank 3's unused east inputs beside their pins.
   variable region
   array set region {
-    u_query  {  0.0 38.0  55.0 184.0}
-    corner   {  0.0  0.0  55.0  38.0}
-    cq       { 55.0 10.0  64.0 184.0}
-    column   { 64.0 10.0 137.0 184.0}
-    c0       {137.0 10.0 146.0 184.0}
-    u_bank0  {146.0 10.0 217.0 184.0}
-    c1       {217.0 10.0 226.0 184.0}
-    u_bank1  {226.0 10.0 297.0 184.0}
-    c2       {297.0 10.0 309.0 184.0}
-    u_bank2  {309.0 10.0 380.0 184.0}
-    c3       {380.0 10.0 389.0 184.0}
-    u_bank3  {389.0 10.0 460.0 184.0}
-    south    { 55.0  0.0 460.0  10.0}
+    u_query  {  1.0 38.0  56.0 184.0}
+    corner   {  0.0  0.0  56.0  38.0}
+    cq       { 56.0 10.0  65.0 184.0}
+    column   { 65.0 10.0 128.0 184.0}
+    c0       {128.0 10.0 137.0 184.0}
+    u_bank0  {137.0 10.0 208.0 184.0}
+    c1       {208.0 10.0 217.0 184.0}
+    u_bank1  {217.0 10.0 288.0 184.0}
+    c2       {288.0 10.0 300.0 184.0}
+    u_bank2  {300.0 10.0 371.0 184.0}
+    c3       {371.0 10.0 380.0 184.0}
+    u_bank3  {380.0 10.0 451.0 184.0}
+    east     {451.0 10.0 460.0 184.0}
+    south    { 56.0  0.0 460.0  10.0}
+    s0_strip {122.0 10.0 128.0 184.0}
   }
 
   # Where the top's own cells go
-  variable top_cell_regions {corner column c2 south}
+  variable top_cell_regions {corner column c2 south east}
   variable wire_channels {cq c0 c1 c3}
   variable channel_max_width 12.0
 
   # Stations fenced into their areas. A fence also keeps every other cell out, so it suits only
   # units whose cells keep their unit's name after synthesis, which the stations' flops do.
+  # Station s0 takes only a strip of the column along c0, because a fence over the whole column
+  # pushed the gather into the south channel under the banks.
   variable station_region
   array set station_region {
-    u_s0 column
+    u_s0 s0_strip
     u_s2 c2
   }
 

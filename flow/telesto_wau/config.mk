@@ -38,6 +38,7 @@ export DIE_AREA = 0 0 $(call geometry,unit_width) $(call geometry,unit_height)
 export CORE_AREA = $(DIE_AREA)
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/ties.tcl
 export MACRO_PLACE_HALO = $(call geometry,partition_halo) $(call geometry,partition_halo)
 export MACRO_ROWS_HALO_X = $(call geometry,partition_halo)
 export MACRO_ROWS_HALO_Y = $(call geometry,partition_halo)
@@ -50,15 +51,16 @@ export IO_PLACER_H = $(call geometry,pin_layers)
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -exclude bottom:*
 
-# The frame and result ports land on the query partition's own pins at the west edge, and the
-# other ports go straight into registers in the corner, so no port buffers are added.
+# The frame and result ports land on the query partition's own pins at the west edge, where no
+# rows lie, so the stock port buffering is off. The hook after global placement buffers the ports
+# of the top's own logic instead.
 export DONT_BUFFER_PORTS = 1
 
 # Placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 
 # Clock tree
 # The tree reaches the partitions' clk pins along the south channel and is balanced against
@@ -78,3 +80,9 @@ export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# GDS
+# The partitions' own layouts are merged in. The kit memories inside them come without a layout,
+# so their cells stay empty.
+export ADDITIONAL_GDS = $(BUILD_DIR)/wau_bank/final.gds $(BUILD_DIR)/wau_query/final.gds
+export GDS_ALLOW_EMPTY = fake.*

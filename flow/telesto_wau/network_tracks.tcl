@@ -47,3 +47,37 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# M7 strap ends
+# The grid trims each M7 strap flush with the far edge of its last M8 strap, so the via array there
+# has 4 nm of M7 beyond its last cut where the rule asks 11 (V7.M7.EN.1). The straps are only one
+# cut wide, so we lengthen each trimmed end by one M7 pitch.
+set extension [expr {round($::geometry::m7_track_pitch * $dbu)}]
+set lengthened 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box getDY] < [$box getDX]} {
+        continue
+      }
+      set bottom [$box yMin]
+      set top [$box yMax]
+      if {$bottom > [$die yMin]} {
+        set bottom [expr {max([$die yMin], $bottom - $extension)}]
+      }
+      if {$top < [$die yMax]} {
+        set top [expr {min([$die yMax], $top + $extension)}]
+      }
+      if {$bottom == [$box yMin] && $top == [$box yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire $m7 [$box xMin] $bottom [$box xMax] $top STRIPE
+      odb::dbSBox_destroy $box
+      incr lengthened
+    }
+  }
+}
+utl::info FLW 7108 "Lengthened $lengthened trimmed M7 straps by [expr {$extension / double($dbu)}] um at their ends."

@@ -124,6 +124,7 @@ close $chain_file
 utl::info FLW 7156 "Scan stitch: $removed tie and buffer cells removed."
 
 # scan_en buffer tree
+# Nets take a _net suffix, because a net and a cell of one name make the written netlist illegal.
 # The loads are split in halves along the longer side of their box until a group has at most
 # max_fanout pins. Each group gets a buffer at its centre, and the buffers are grouped again the
 # same way until the port drives few enough of them.
@@ -200,7 +201,7 @@ while {[llength $loads] > $max_fanout} {
   foreach group [split_groups $loads $max_fanout] {
     set name "scan_en_tree_${level}_$group_index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
     foreach load $group {
@@ -229,7 +230,7 @@ while {[llength $loads] > $max_fanout} {
 # port's driver saw every top-level load. Repair still adds repeaters along each branch.
 set port_box [[$block findBTerm scan_en] getBBox]
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_tree_root]
-set root_net [odb::dbNet_create $block scan_en_tree_root]
+set root_net [odb::dbNet_create $block scan_en_tree_root_net]
 foreach load $loads {
   set iterm [lindex $load 0]
   $iterm disconnect
@@ -242,7 +243,7 @@ $root setPlacementStatus PLACED
 foreach pin_name $partition_pins {
   lassign [split $pin_name /] inst_name mterm_name
   set branch_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] scan_en_$inst_name]
-  set branch_net [odb::dbNet_create $block scan_en_$inst_name]
+  set branch_net [odb::dbNet_create $block scan_en_${inst_name}_net]
   [$branch_buffer findITerm A] connect $scan_enable
   [$branch_buffer findITerm Y] connect $branch_net
   set iterm [[$block findInst $inst_name] findITerm $mterm_name]

@@ -1,4 +1,4 @@
-# Unit top: floorplan, placement and clock tree on the partitions' abstracts, and the floorplan checks
+# Unit top: the flow on the partitions' abstracts, its sign-off and the floorplan checks
 
 TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
 TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/scan_common.tcl \
@@ -32,6 +32,36 @@ cts-telesto_wau: place-telesto_wau
 	  $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_CTS_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-cts-telesto_wau
 
+# Routing takes the partitions' pattern rule, since the top adds no hook there. The final step
+# merges the partitions' layouts into the GDS and writes no views.
+TOP_FINAL_SCRIPTS := flow/telesto_wau/config.mk flow/telesto_wau/layer_rc.tcl flow/common/final_report.tcl \
+  flow/common/run_figures.py
+TOP_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+
+final-telesto_wau: route-telesto_wau $(addprefix final-,$(PARTITIONS))
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/final $(BUILD)/telesto_wau/final.gds "$(FLOW_DONT_USE)" \
+	  $(call flow_results,telesto_wau)/5_route.odb $(SDC_telesto_wau) $(TOP_FINAL_SCRIPTS) $(TOP_GDS) \
+	  -- $(MAKE) --no-print-directory run-final-telesto_wau
+
+run-final-telesto_wau:
+	$(call orfs,telesto_wau) clean_finish
+	$(call orfs,telesto_wau) do-finish
+	$(call orfs,telesto_wau) do-gds
+	cp $(call flow_results,telesto_wau)/6_final.def $(BUILD)/telesto_wau/final.def
+	cp $(call flow_results,telesto_wau)/6_final.v $(BUILD)/telesto_wau/final.v
+	cp $(call flow_results,telesto_wau)/6_final.gds $(BUILD)/telesto_wau/final.gds
+	$(call orfs,telesto_wau) run RUN_SCRIPT=$(CURDIR)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=7_final_report
+	mkdir -p $(BUILD)/telesto_wau/reports
+	cp $(call flow_reports,telesto_wau)/final_timing.rpt $(BUILD)/telesto_wau/reports/
+	$(PYTHON) flow/common/cell_counts.py $(BUILD)/telesto_wau/final.v > $(BUILD)/telesto_wau/final_counts.txt
+	$(PYTHON) flow/common/run_figures.py --logs $(call flow_logs,telesto_wau) --reports $(call flow_reports,telesto_wau) \
+	  --counts $(BUILD)/telesto_wau/final_counts.txt | tee $(BUILD)/telesto_wau/reports/figures.txt
+
+# Whole sign-off of the top. Its levels check reads the partitions' own whole runs, so those
+# must have run on the same layouts first. Only one whole sign-off may run on the machine at a time.
+signoff-telesto_wau: final-telesto_wau
+	$(SIGNOFF) run signoff/telesto_wau.toml --out $(BUILD)/signoff/telesto_wau_full
+
 # Floorplan and scan checks of a placed level
 check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/placed.def
@@ -52,5 +82,6 @@ check-floorplan-bad:
 	done
 	echo "check-floorplan-bad: every planted fault caught"
 
-.PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau cts-telesto_wau check-floorplan-telesto_wau \
+.PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau cts-telesto_wau final-telesto_wau \
+  run-final-telesto_wau signoff-telesto_wau check-floorplan-telesto_wau \
   check-floorplan-wau_bank check-floorplan-wau_query check-floorplan-bad

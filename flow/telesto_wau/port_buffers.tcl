@@ -1,0 +1,79 @@
+# Port buffers
+
+# Each signal port gets one buffer beside it, fixed against removal and sizing, so that no port
+# meets logic or a partition pin directly. The clocks are left to the tree, test_mode never
+# switches, scan_en has its own tree, and an input that nothing reads is left alone.
+
+source $::env(GEOMETRY_TCL)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set skipped_ports {clk pclk test_mode scan_en}
+
+set buffered 0
+set untouched 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$name in $skipped_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [llength [$net getITerms]] == 0} {
+    continue
+  }
+
+  # A stream port of the query partition is kept free of any cell, a buffer included. A cell on it
+  # could only sit in the corner or column rows, and its wire back to the query's west edge would
+  # run along the 1 um gap, which then overflowed at global route.
+  set stream 0
+  foreach pattern $::geometry::pin_group(query) {
+    if {[string match $pattern $name]} {
+      set stream 1
+    }
+  }
+  if {$stream} {
+    $net setDoNotTouch 1
+    incr untouched
+    continue
+  }
+
+  # A port that meets only buffers already keeps them. Timing-driven placement buffers the banks'
+  # scan ports, which cross the whole unit, and a fixed buffer ahead of those cost bank 3's
+  # scan_out 35 ps.
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+    }
+  }
+  if {$buffers_only} {
+    continue
+  }
+
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inserted [insert_buffer -net [$net getName] -buffer_cell [$buffer_master getName] \
+      -location $location -buffer_name port_buffer -net_name port_net]
+    set buffer [$block findInst [get_name $inserted]]
+  } else {
+    # An output port keeps its own net, which the buffer now drives alone. The driver and its
+    # other loads move to a new net, because a netlist ties a net to the port of its name.
+    set inner_net [odb::dbNet_create $block "port_net_out_$buffered"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_out_$buffered"]
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  if {$buffer eq "NULL"} {
+    utl::error FLW 7181 "No buffer was put on port $name."
+  }
+  $buffer setDoNotTouch 1
+  incr buffered
+}
+global_connect
+utl::info FLW 7182 "$buffered ports buffered, $untouched query stream nets kept free of cells."
