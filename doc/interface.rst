@@ -192,6 +192,12 @@ included, has 3 ns of input or output delay, since the tester drives and samples
 shift cycle away from the clock edge. The APB ports and
 ``scan_in[36]``, ``scan_out[36]`` count against ``pclk`` and all others against ``clk``.
 
+In the ``func`` mode the scan ports keep a budget as well, since they are ordinary ports there.
+``scan_in[35:0]`` and ``scan_out[35:0]`` have 40% of the ``clk`` period (356 ps) outside the unit,
+which leaves the wires to bank 3's chains, about 400 um, the rest of the cycle. ``scan_in[36]`` and
+``scan_out[36]`` have 5 ns against ``pclk``, as the APB ports. ``scan_en`` has 25% of the ``clk``
+period.
+
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to bank k, bits 27:16 to the query
 partition, bits 35:28 to the top's ``clk`` chains and bit 36 to the ``pclk`` chain.
 

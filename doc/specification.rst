@@ -717,57 +717,67 @@ x is measured from the west edge and y from the south edge.
      - y (um)
      - holds
    * - ``u_query``
-     - 0 to 55
+     - 1 to 56
      - 38 to 184
      - frames in and results out on its west side, ``rq``, ``rs`` and ``ctl`` on its east side
    * - top corner
-     - 0 to 55
+     - 0 to 56
      - 0 to 38
      - ingest, APB, reset synchronizers
    * - channel cq
-     - 55 to 64
+     - 56 to 65
      - 10 to 184
      - wires
    * - top column
-     - 64 to 137
+     - 65 to 128
      - 10 to 184
-     - steering, station s0, gather, write bus register
+     - steering, gather, write bus register, station s0 in a strip from 122 to 128 along c0
    * - channel c0
-     - 137 to 146
+     - 128 to 137
      - 10 to 184
      - wires
    * - ``u_bank0``
-     - 146 to 217
+     - 137 to 208
      - 10 to 184
-     -
+     - 
    * - channel c1
-     - 217 to 226
+     - 208 to 217
      - 10 to 184
      - wires
    * - ``u_bank1``
-     - 226 to 297
+     - 217 to 288
      - 10 to 184
-     -
+     - 
    * - channel c2
-     - 297 to 309
+     - 288 to 300
      - 10 to 184
      - station s2
    * - ``u_bank2``
-     - 309 to 380
+     - 300 to 371
      - 10 to 184
-     -
+     - 
    * - channel c3
-     - 380 to 389
+     - 371 to 380
      - 10 to 184
      - wires
    * - ``u_bank3``
-     - 389 to 460
+     - 380 to 451
      - 10 to 184
-     -
+     - 
+   * - east strip
+     - 451 to 460
+     - 10 to 184
+     - tie cells of bank 3's unused east inputs
    * - south edge channel
-     - 55 to 460
+     - 56 to 460
      - 0 to 10
      - clock trunk, reset, scan, ``cfg_op``
+
+The query partition keeps 1 um from the west edge and bank 3 ends 9 um short of the east edge, so
+that the top's wires can reach the pins on the partitions' outer edges. Station s0 is fenced into
+a 6-um strip of the column along channel c0. A fence keeps every other cell out, and fenced over the
+whole column it pushed the gather under the banks into the south channel, where global routing
+overflowed at bank 0's west edge.
 
 Size
 ----
@@ -855,6 +865,8 @@ The width then closes as follows, and the top column takes what the 2.5:1 ratio 
 
    * - item
      - width (um)
+   * - gap at the west edge
+     - 1
    * - query partition and corner
      - 55
    * - channel cq
@@ -867,12 +879,19 @@ The width then closes as follows, and the top column takes what the 2.5:1 ratio 
      - 9
    * - four banks
      - 4 x 71 = 284
+   * - east strip
+     - 9
    * - top column
-     - 460 - 55 - (9 + 9 + 9 + 12 + 9) - 284 = 73
+     - 460 - 1 - 55 - (9 + 9 + 9 + 12 + 9) - 284 - 9 = 63
 
-The top's own cells take 1,547 um² in synthesis against 73 x 174 + 55 x 38 = 12,702 + 2,090 =
-14,792 um² of column and corner, about 10%. That leaves ample room for the port and bus buffers,
-with station s2 in channel c2 on top of that.
+The top's own cells take 1,547 um² in synthesis and 2,501 um² routed, against 63 x 174 + 56 x 38
+= 10,962 + 2,128 = 13,090 um² of column and corner, about 19%. That leaves ample room for the port
+and bus buffers, with station s2 in channel c2 on top of that.
+
+The outline was fixed at RTL freeze from the placed areas above. After the clock tree, hold repair
+and port buffers, the routed partitions fill 53.3% (bank) and 56.1% (query partition) of their
+outlines, against 52% and 54%. The query partition's final figure is 2.1 points over its target,
+and stays open in the sign-off pending list.
 
 Channels are at most 12 um wide, and those that carry only wires are 9 um. They can be that
 narrow because the buses only cross them. The write bus pins are at equal y on both sides of a
