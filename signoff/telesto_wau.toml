@@ -99,8 +99,9 @@ reason = "core-in-reset flag of the APB side, set at once by rst_n and released 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
+to = ["u_apb.preset_sync_q"]
 modes = ["func"]
-reason = "APB reset pin, asserted asynchronously"
+reason = "APB reset pin, asserted at once and released through the APB reset synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -108,6 +109,13 @@ from = ["rst_n"]
 to = ["u_reset.rst_pipe_n", "u_ingest.*"]
 modes = ["func"]
 reason = "rst_n reaches these only through the core reset synchronizer's clear: its fall clears the reset pipeline copies at once and forces the ingest's readies low while the same reset clears the ingest's registers, and the release comes from the synchronizer's clocked output"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr", "u_apb.apb_state_q", "u_apb.pready_q", "u_apb.req_q"]
+modes = ["func"]
+reason = "presetn reaches the APB slave's registers only through the APB reset synchronizer's clear: its fall takes their synchronous reset low at once and they reset at the next pclk edge, while apb_pready is gated low at once; the release comes from the synchronizer's clocked output"
 
 [[crossing]]
 scheme = "other"
