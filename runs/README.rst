@@ -141,3 +141,25 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 4,441
      - 63672f1
      - partition-signoff
+   * - 2026-12-23
+     - telesto_wau
+     - routed, sign-off run 4
+     - +90.1
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 59,947
+     - 098dca4
+     - top-signoff
+   * - 2026-12-23
+     - unit, flat
+     - routed, flat timing
+     - +28.9
+     - 0
+     - +6.4
+     - n/a
+     - n/a
+     - n/a
+     - 098dca4
+     - flat-timing
