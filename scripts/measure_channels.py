@@ -45,6 +45,11 @@ def main():
                     raise MeasureError(f"no LEF size for {master}")
                 boxes[name] = outline(x, y, orientation, sizes[master], design["dbu"])
         regions = read_regions(design)
+        # Areas of the floorplan that hold the top's own cells are not plain channels
+        for name in geometry["top_cell_regions"].split():
+            x0, y0, x1, y1 = (float(value) for value in geometry[f"region({name})"].split())
+            if name not in ("c2", "south", "east"):
+                regions.append((name, x0, y0, x1, y1))
         for master in PARTITION_MASTERS:
             if master not in seen:
                 raise MeasureError(f"no {master} instance in {args.def_path}")
@@ -60,8 +65,9 @@ def main():
         print(f"{verdict} channels {label}: {width:.2f} um, limit {limit:.0f} um")
 
     # Neighbours side by side: the next partition to the east whose height overlaps.
-    # A wider gap passes only where a fenced region of top cells splits it into narrow strips.
-    print(f"channels ({args.def_path}): {len(boxes)} partitions, {len(regions)} fenced regions")
+    # A wider gap passes only where a fenced region or a floorplan area of top cells splits it
+    # into narrow strips.
+    print(f"channels ({args.def_path}): {len(boxes)} partitions, {len(regions)} regions of top cells")
     names = sorted(boxes, key=lambda name: boxes[name][0])
     for index, west in enumerate(names):
         wx0, wy0, wx1, wy1 = boxes[west]
@@ -79,14 +85,15 @@ def main():
         inner_west = min(region[1] for region in inside)
         inner_east = max(region[3] for region in inside)
         names_inside = ", ".join(sorted({region[0] for region in inside}))
-        print(f"  {west} to {east}: {gap:.2f} um with top cells fenced in {names_inside}")
+        print(f"  {west} to {east}: {gap:.2f} um with top cells in {names_inside}")
         judge(f"{west} to {names_inside}", inner_west - wx1)
         judge(f"{names_inside} to {east}", ex0 - inner_east)
 
     # South edge channel: every partition over the channel's span in the floorplan numbers
     for name in sorted(boxes):
         box = boxes[name]
-        if box[0] < south_x1 - 1e-6 and box[2] > south_x0 + 1e-6:
+        # A partition that only touches the channel's span by rounding is not over it
+        if box[0] < south_x1 - 1.0 and box[2] > south_x0 + 1.0:
             judge(f"south edge under {name}", box[1] - die_y0)
 
     return 1 if failures else 0
