@@ -97,7 +97,7 @@ measure-bad:
 	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,wau_bank)),"FAIL utilization wau_bank: 45.5%")
 	$(call expect_fail,$(PYTHON) scripts/measure_slvt.py --level wau_bank --def $(BAD_BANK),"FAIL slvt wau_bank: 66.7%")
 	$(call expect_fail,$(PYTHON) scripts/measure_channels.py --def tests/cases/measure_channels_bad.def \
-	  --lef tests/cases/measure_partitions.lef,"FAIL channels column, u_s0_region to u_bank0: 13.00" \
+	  --lef tests/cases/measure_partitions.lef,"FAIL channels column$(comma) u_s0_region to u_bank0: 13.00" \
 	  "FAIL channels u_bank2 to u_bank3: 14.00" "FAIL channels south edge under u_bank0: 13.00")
 	$(PYTHON) scripts/measure_channels.py --def tests/cases/measure_channels_good.def --lef tests/cases/measure_partitions.lef
 	$(call expect_fail,$(PYTHON) scripts/measure_network_tracks.py --def tests/cases/measure_tracks_bad.def \
