@@ -177,6 +177,32 @@ Verification.
        L spans ceil(first / 4^L) to floor((last + 1) / 4^L) - 1, which gives 5.02 reads a frame
        and 1.90 cycles a result at 12 contexts.
      - ``+test=workload``
+   * - DR-20
+     - One reset pipeline register in the top corner drove the ``rst_n`` of all five partitions and
+       missed setup by 18.8 ps at bank 3 in the top's placement.
+     - low
+     - ``wau_reset`` has a copy of the register for the top's units, for each partition and for
+       station s2, each placed near what it resets.
+     - top placement and sign-off timing (the reset release meets recovery with 400 ps to spare in
+       the flat run)
+   * - DR-21
+     - With random or all-ones start states, a unit's registers stayed unreset until the
+       synchronous reset pipeline reached them, two edges after ``rst_n`` fell, and a partition's
+       local reset register whose clear was already low at power-up saw no falling edge.
+       Gate-level simulation failed at the first edge on RTL assertions that judged those
+       registers.
+     - low
+     - Every local reset register now clears asynchronously and releases on the clock, so the
+       assertion of ``rst_n`` reaches every register before the next edge, and each RTL assertion
+       judges only from the third clock edge.
+     - sign-off gate-level simulation from three random starts and all ones, at every level
+   * - DR-22
+     - Fencing station s0 over the whole top column kept the gather's cells out of it, and they
+       spread under the banks. Global routing then overflowed at bank 0's west edge (peak 308%).
+     - medium
+     - s0 is fenced into a 6 um strip of the column along channel c0. Global routing ends with no
+       overflow.
+     - top routing run (``runs/`` top sign-off record)
 
 Noted items
 ===========
