@@ -244,7 +244,7 @@ def parse_def(path):
     return design
 
 
-# Geometry helpers
+# Geometry functions
 
 def transform_box(box, orient, width, height):
     """Box in macro coordinates to placed offsets, for a macro of the given size."""

@@ -168,7 +168,7 @@ module wau_tb;
   int errors = 0;
   longint unsigned random_state;
 
-  // helpers
+  // utility tasks
 
   task automatic fail(input string message);
     errors++;

@@ -116,7 +116,7 @@ module wau_bank_tb;
   int seed = 1;
   longint unsigned random_state;
 
-  // helpers
+  // utility tasks
 
   task automatic fail(input string message);
     errors++;

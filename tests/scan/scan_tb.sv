@@ -6,14 +6,14 @@ module scan_tb;
   `include "chains.svh"
 
   localparam real PERIOD = 10.0;
-  localparam int  LEAD = 4;
+  localparam int  PREAMBLE = 4;
   localparam int  QUIET = 8;
   localparam int  ALTERNATING = 16;
   localparam int  MARGIN = 16;
 
-  // Chain c sees its walking one LEAD + c cycles into the stream, so two chains of equal length
+  // Chain c sees its walking one PREAMBLE + c cycles into the stream, so two chains of equal length
   // that trade places at the outputs show up as a shift.
-  localparam int PATTERN_LENGTH = LEAD + CHAIN_COUNT + QUIET + ALTERNATING;
+  localparam int PATTERN_LENGTH = PREAMBLE + CHAIN_COUNT + QUIET + ALTERNATING;
 
   function automatic int longest_chain();
     int longest = 0;
@@ -28,8 +28,8 @@ module scan_tb;
   localparam int CYCLES = longest_chain() + PATTERN_LENGTH + MARGIN;
 
   function automatic logic pattern(int chain, int index);
-    int alternating_start = LEAD + CHAIN_COUNT + QUIET;
-    if (index == LEAD + chain) begin
+    int alternating_start = PREAMBLE + CHAIN_COUNT + QUIET;
+    if (index == PREAMBLE + chain) begin
       return 1'b1;
     end
     if (index >= alternating_start && index < alternating_start + ALTERNATING) begin
@@ -167,7 +167,7 @@ module scan_tb;
       end
       if (mismatches == 0) begin
         $display("chain %0d: %0d flops, walking one seen after %0d cycles %s: pass", chain, length,
-                 seen_at - LEAD - chain, seen_value ? "not inverted" : "inverted");
+                 seen_at - PREAMBLE - chain, seen_value ? "not inverted" : "inverted");
       end else begin
         failed++;
         if (seen_at < 0) begin
@@ -175,7 +175,7 @@ module scan_tb;
                    chain, length, mismatches, first_miss);
         end else begin
           $display("chain %0d: %0d flops: FAIL, walking one seen after %0d cycles %s, %0d mismatches from cycle %0d",
-                   chain, length, seen_at - LEAD - chain, seen_value ? "not inverted" : "inverted",
+                   chain, length, seen_at - PREAMBLE - chain, seen_value ? "not inverted" : "inverted",
                    mismatches, first_miss);
         end
       end
