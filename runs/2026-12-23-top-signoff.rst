@@ -48,8 +48,10 @@ were moved onto them.
 
    * - figure
      - value
-   * - verdict
+   * - verdict, run 4 (commit 098dca4)
      - OPEN: 24 checks pass, 6 open
+   * - verdict, final run (commit 6ab4323)
+     - OPEN: 26 checks pass, 3 open (mutants, rtl, electrical)
    * - setup slack, SS / TT / FF
      - +90.1 / +206.2 / +266.6 ps
    * - hold slack, SS / TT / FF
@@ -69,3 +71,7 @@ Open after this run: the query partition's stream ports at the top meet its pins
 registers differ from the RTL in the register check while the routed netlist equals the synthesized
 one, the presetn crossings of the APB slave's registers (named since, and passing), the mutant score
 (25 of 30), the partitions' own runs on the same RTL, and the record.
+
+The final run followed the partitions' own runs on the frozen RTL (both SIGNOFF PASS) and recorded
+its figures in ``runs/signoff.csv``. The presetn crossings of the APB slave's registers are named
+since run 4, and crossings and levels pass. The figures of the final run equal run 4's.

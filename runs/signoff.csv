@@ -1,4 +1,21 @@
 name,figure,value
+telesto_wau,bench_round_trip_cycles,9
+telesto_wau,bench_workload_cycles,7779
+telesto_wau,bench_workload_results,4096
+telesto_wau,cell_area_um2,2501.34
+telesto_wau,core_area_um2,84575.1
+telesto_wau,cycles_per_result,1.89917
+telesto_wau,die_area_um2,84640
+telesto_wau,excepted_endpoints,548
+telesto_wau,exceptions,18
+telesto_wau,hold_slack_ns,0.01101
+telesto_wau,max_delays_ns,10.889
+telesto_wau,period_ns,0.889
+telesto_wau,power_mw,82.8623
+telesto_wau,setup_slack_ns,0.090084
+telesto_wau,synth_cells,9114
+telesto_wau,timed_endpoints,17552
+telesto_wau,wire_length_um,211833
 wau_bank,bench_round_trip_cycles,9
 wau_bank,bench_workload_cycles,7779
 wau_bank,bench_workload_results,4096
