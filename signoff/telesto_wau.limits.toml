@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 18400
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,8 +59,14 @@ load_ff = 5.0
 [[goal]]
 figure = "cycles_per_result"
 value = "bench_workload_cycles / bench_workload_results"
-max = 2.0
+# one result per 2.5 cycles at 12 in-flight contexts
+max = 2.5
 
 [[goal]]
 figure = "bench_round_trip_cycles"
 max = 13
+
+# outline fixed at RTL freeze, 460 x 184 um
+[[goal]]
+figure = "die_area_um2"
+max = 84640

@@ -1,9 +1,12 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 10400
 
 [limits]
 ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
 
 [routing]
 top_layer = "M6"

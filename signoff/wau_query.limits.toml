@@ -5,6 +5,9 @@ cells = 40000
 [limits]
 ir_drop_pct = 1.0
 
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
