@@ -7,9 +7,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
-NUM_CORES ?= 8
+# Every flow run takes the same thread count, so that its results repeat exactly
+override NUM_CORES := 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_OUT = $(BUILD)/signoff
 BUILD := build
 PARTITIONS := wau_bank wau_query
 STAMP := flow/common/stamp.sh
@@ -186,7 +188,7 @@ run-abstract-%:
 
 # Whole sign-off of a routed partition
 signoff-%: final-%
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*_full
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-%: EQUIV_DIR = $(realpath $(BUILD))/$*/equiv

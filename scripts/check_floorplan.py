@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GEOMETRY = os.path.join(REPO, "flow", "common", "geometry.tcl")
+GEOMETRY = os.path.join(REPO, "flow", "common", "unit_geometry.tcl")
 
 # Utilization is judged at the placed stage, so repair buffers and scan flops are in it
 UTILIZATION_TOLERANCE = 0.04

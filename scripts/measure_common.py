@@ -5,7 +5,7 @@ import re
 import subprocess
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GEOMETRY = os.path.join(REPO, "flow", "common", "geometry.tcl")
+GEOMETRY = os.path.join(REPO, "flow", "common", "unit_geometry.tcl")
 
 # Physical-only cells that no measurement counts as logic
 FILL_PREFIXES = ("FILLER", "DECAP")

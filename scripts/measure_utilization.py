@@ -6,10 +6,11 @@ import sys
 
 from measure_common import MeasureError, cell_kind, components, read_def, read_geometry, read_lef_sizes
 
-# Allowed distance from the target, in points. The final figure is the one that counts. At placement
-# the clock tree, hold buffers and repair are still to come, so the placed figure gets more room.
-TOLERANCE_FINAL = 2.0
-TOLERANCE_PLACED = 4.0
+# Allowed band below the target, in points. The routed figure is the one that counts, and must lie
+# at or under the target and within one point of it. At placement the clock tree, hold buffers and
+# repair are still to come, so the placed figure may lie further below.
+BAND_FINAL = 1.0
+BAND_PLACED = 4.0
 
 TARGET_KEYS = {"wau_bank": "bank_utilization", "wau_query": "query_utilization"}
 
@@ -44,15 +45,15 @@ def main():
         return 1
 
     stage = "final" if is_routed(design) else "placed"
-    tolerance = TOLERANCE_FINAL if stage == "final" else TOLERANCE_PLACED
+    band = BAND_FINAL if stage == "final" else BAND_PLACED
     used = area["cell"] + area["tie"] + area["tap"] + area["macro"]
     utilization = 100.0 * used / die
     print(f"utilization {args.level} ({stage}, {args.def_path})")
     print(f"  die {die:.1f} um2, cells {area['cell'] + area['tie']:.1f}, taps {area['tap']:.1f}, "
           f"macros {area['macro']:.1f}, fill and decaps {area['fill']:.1f} (not counted)")
-    verdict = "PASS" if abs(utilization - target) <= tolerance else "FAIL"
+    verdict = "PASS" if target - band <= round(utilization, 1) <= target else "FAIL"
     print(f"{verdict} utilization {args.level}: {utilization:.1f}% against {target:.0f}% "
-          f"(within {tolerance:.0f} points at the {stage} stage)")
+          f"(at most the target and within {band:.0f} points below it at the {stage} stage)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 export WORK_HOME ?= $(BUILD_DIR)/flow/telesto_wau
 
 # Floorplan numbers
-export GEOMETRY_TCL = $(REPO_DIR)/flow/common/geometry.tcl
+export GEOMETRY_TCL = $(REPO_DIR)/flow/common/unit_geometry.tcl
 geometry = $(if $(1),$(shell echo 'source $(GEOMETRY_TCL); puts [set ::geometry::$(1)]' | tclsh))
 
 # Netlist, constraints and partition views
@@ -51,9 +51,8 @@ export IO_PLACER_H = $(call geometry,pin_layers)
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -exclude bottom:*
 
-# The frame and result ports land on the query partition's own pins at the west edge, where no
-# rows lie, so the stock port buffering is off. The hook after global placement buffers the ports
-# of the top's own logic instead.
+# The stock port buffering is off. The hook after global placement puts one buffer beside each port
+# instead, the query partition's stream ports included, whose buffers sit in the west strip.
 export DONT_BUFFER_PORTS = 1
 
 # Placement

@@ -1,7 +1,8 @@
 # Port buffers
 
 # Each signal port gets one buffer beside it, fixed against removal and sizing, so that no port
-# meets logic or a partition pin directly. The clocks are left to the tree, test_mode never
+# meets logic or a partition pin directly. The query partition's stream ports get theirs in the
+# west strip, between the unit's edge and the partition's own pins. The clocks are left to the tree, test_mode never
 # switches, scan_en has its own tree, and an input that nothing reads is left alone.
 
 source $::env(GEOMETRY_TCL)
@@ -12,27 +13,11 @@ set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set skipped_ports {clk pclk test_mode scan_en}
 
 set buffered 0
-set untouched 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {$name in $skipped_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
       [llength [$net getITerms]] == 0} {
-    continue
-  }
-
-  # A stream port of the query partition is kept free of any cell, a buffer included. A cell on it
-  # could only sit in the corner or column rows, and its wire back to the query's west edge would
-  # run along the 1 um gap, which then overflowed at global route.
-  set stream 0
-  foreach pattern $::geometry::pin_group(query) {
-    if {[string match $pattern $name]} {
-      set stream 1
-    }
-  }
-  if {$stream} {
-    $net setDoNotTouch 1
-    incr untouched
     continue
   }
 
@@ -76,4 +61,4 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 global_connect
-utl::info FLW 7182 "$buffered ports buffered, $untouched query stream nets kept free of cells."
+utl::info FLW 7182 "$buffered ports buffered."

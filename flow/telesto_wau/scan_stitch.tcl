@@ -1,5 +1,6 @@
 # Scan stitch of the top's own flops by location after global placement, then the scan_en tree
 
+source $::env(GEOMETRY_TCL)
 source [file join [file dirname [info script]] scan_rules.tcl]
 
 set db [ord::get_db]
@@ -85,9 +86,33 @@ puts $chain_file "# Written by the top's scan stitch after global placement. Pos
 puts $chain_file "# Every stage inverts: the flop at position p holds scan_in inverted p times."
 puts $chain_file "# Chains 0 to 27 are the partitions' own and pass through the top as wires."
 puts $chain_file "# Names are the placed netlist's escaped identifiers without the backslash."
+# A clock's flops in channel c2 (station s2) get chains of their own, in proportion to their count,
+# because a chain that turned from the column to c2 crossed two banks at their north end, where no
+# channel runs, and overflowed global routing there.
+proc chains_by_area {flops chain_count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $::geometry::region(c2) x0 y0 x1 y1
+  set column {}
+  set channel {}
+  foreach flop $flops {
+    if {[lindex $flop 1] >= $x0 * $dbu && [lindex $flop 1] <= $x1 * $dbu} {
+      lappend channel $flop
+    } else {
+      lappend column $flop
+    }
+  }
+  if {[llength $channel] == 0 || $chain_count < 2} {
+    return [order_chains $flops $chain_count]
+  }
+  set channel_chains [expr {max(int(ceil(double([llength $channel]) / $::scan::max_chain_length)),
+    int(round(double($chain_count) * [llength $channel] / [llength $flops])))}]
+  return [concat [order_chains $column [expr {$chain_count - $channel_chains}]] \
+    [order_chains $channel $channel_chains]]
+}
+
 foreach clock {clk pclk} {
   set ports $::scan::top_chains($clock)
-  set chains [order_chains [dict get $flops_of $clock] [llength $ports]]
+  set chains [chains_by_area [dict get $flops_of $clock] [llength $ports]]
   foreach index $ports flops $chains {
     if {[llength $flops] == 0} {
       utl::error FLW 7153 "Chain $index has no flops."

@@ -1,7 +1,7 @@
 # Unit top: the flow on the partitions' abstracts, its sign-off and the floorplan checks
 
 TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
-TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/scan_common.tcl \
+TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
   $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
   $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_fast.lib)
@@ -60,7 +60,7 @@ run-final-telesto_wau:
 # Whole sign-off of the top. Its levels check reads the partitions' own whole runs, so those
 # must have run on the same layouts first. Only one whole sign-off may run on the machine at a time.
 signoff-telesto_wau: final-telesto_wau
-	$(SIGNOFF) run signoff/telesto_wau.toml --out $(BUILD)/signoff/telesto_wau_full
+	$(SIGNOFF) run signoff/telesto_wau.toml --out $(SIGNOFF_OUT)/telesto_wau_full
 
 # Floorplan and scan checks of a placed level
 check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
@@ -69,6 +69,7 @@ check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
 check-floorplan-telesto_wau: place-telesto_wau
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level telesto_wau --def $(BUILD)/telesto_wau/placed.def \
 	  $(foreach level,$(PARTITIONS),--lef $(BUILD)/$(level)/abstract/$(level).lef)
+	$(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config signoff/telesto_wau.toml
 
 # The check must catch every fault planted in its bad case
 check-floorplan-bad:
@@ -81,6 +82,9 @@ check-floorplan-bad:
 	  grep -q "$$fault" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-bad: '$$fault' not caught"; exit 1; }; \
 	done
 	echo "check-floorplan-bad: every planted fault caught"
+	sed '0,/"M9", [0-9.]*/s//"M9", 999.0/' signoff/telesto_wau.toml > $(BUILD)/feed_points_bad.toml
+	! $(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config $(BUILD)/feed_points_bad.toml
+	echo "check-floorplan-bad: a moved feed point caught"
 
 .PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau cts-telesto_wau final-telesto_wau \
   run-final-telesto_wau signoff-telesto_wau check-floorplan-telesto_wau \
