@@ -25,11 +25,11 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 .PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level) measure-ir-$(level)) \
-  measure-channels measure-tracks measure-ir
+  measure-channels measure-tracks measure-ir measure-query-legs
 
 measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level)) \
-  measure-channels measure-tracks measure-ir
+  measure-channels measure-tracks measure-ir measure-query-legs
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
@@ -51,6 +51,17 @@ $(foreach level,$(LEVELS),measure-skew-$(level)): measure-skew-%:
 	  grep -E '^(PASS|FAIL|clock skew)' $(MEASURE)/skew_$*_$(corner).log || \
 	    { tail -5 $(MEASURE)/skew_$*_$(corner).log; status=1; };) exit $$status
 
+# The top's legs of the query partition's stream ports, against the partition's west budgets
+query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=constraints/telesto_wau.func.sdc \
+  LEGS_LEFS="$(call level_lefs,telesto_wau)" LEGS_LIBS="$(call level_libs,telesto_wau,slow)" \
+  LEGS_SPEF=$(if $(wildcard $(BUILD)/telesto_wau/final.def),$(wildcard $(SPEF_telesto_wau))) PLATFORM_DIR=$(PLATFORM_DIR)
+
+measure-query-legs:
+	mkdir -p $(MEASURE)
+	$(query_legs) $(OPENROAD_MEASURE) scripts/query_legs.tcl > $(MEASURE)/query_legs.log 2>&1 || \
+	  { grep -E '^(PASS|FAIL|query legs)' $(MEASURE)/query_legs.log || tail -5 $(MEASURE)/query_legs.log; exit 1; }
+	grep -E '^(PASS|FAIL|query legs)' $(MEASURE)/query_legs.log
+
 # Channels and network tracks of the top
 measure-channels:
 	$(PYTHON) scripts/measure_channels.py --def $(call level_def,telesto_wau) $(addprefix --lef ,$(PARTITION_LEFS))
@@ -58,12 +69,11 @@ measure-channels:
 measure-tracks:
 	$(PYTHON) scripts/measure_network_tracks.py --def $(call level_def,telesto_wau) --tech-lef $(TECH_LEF)
 
-# IR drop of each level and of both levels together. The partitions come first, because the top
-# draws their power through its own grid.
-measure_ir = MEASURE_LEVEL=$(1) MEASURE_DEF=$(call level_def,$(1)) MEASURE_SPEF=$(wildcard $(SPEF_$(1))) \
-  MEASURE_SDC=constraints/$(1).func.sdc MEASURE_LEFS="$(call level_lefs,$(1))" \
-  MEASURE_LIBS="$(call level_libs,$(1),slow)" MEASURE_LIMITS=signoff/$(1).limits.toml \
-  MEASURE_ACTIVITY=$(ACTIVITY_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_OUT=$(or $(2),$(MEASURE)/ir_$(1).txt)
+# IR drop of each level and of both levels together, at the power of each level's whole sign-off
+# run. The partitions come first, because the top draws their power through its own grid.
+measure_ir = MEASURE_LEVEL=$(1) MEASURE_DEF=$(call level_def,$(1)) MEASURE_LEFS="$(call level_lefs,$(1))" \
+  MEASURE_LIMITS=signoff/$(1).limits.toml MEASURE_POWER=$(SIGNOFF_OUT)/$(1)_full/power/instances.tsv \
+  PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_OUT=$(or $(2),$(MEASURE)/ir_$(1).txt)
 
 $(foreach level,$(PARTITIONS),measure-ir-$(level)): measure-ir-%:
 	mkdir -p $(MEASURE)
@@ -108,6 +118,8 @@ measure-bad:
 	$(call expect_fail,$(call measure_ir,wau_bank,$(MEASURE)/ir_bad.txt) \
 	  MEASURE_SOURCES=tests/cases/measure_ir_one_source.txt $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl, \
 	  "FAIL ir drop wau_bank VDD" "FAIL ir drop wau_bank VSS")
+	$(call expect_fail,$(query_legs) LEGS_BUDGET_IN=10 LEGS_BUDGET_OUT=10 $(OPENROAD_MEASURE) scripts/query_legs.tcl, \
+	  "FAIL query legs in" "FAIL query legs out")
 	echo "measure-bad: every bad input failed as expected"
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
