@@ -37,7 +37,10 @@ synth_dont_use = $(SYNTH_DONT_USE)
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs come off both sides and scan_en is held at 0, so the proof covers
-# the functional paths through every swapped flop.
+# the functional paths through every swapped flop. A level with black boxes is compared with the
+# boxes at their pins, from the same port stubs that its synthesis read. With two clocks the
+# control rule is off, so glitches on clocks and resets are not looked for.
+EQUIV_CLOCKS_telesto_wau := clk pclk
 EQUIV_BUDGET_S ?= 900
 comma := ,
 empty :=
@@ -45,8 +48,10 @@ space := $(empty) $(empty)
 
 define equiv_recipe
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	sources="$(call synth_sources,$(1))" && \
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_CELL_LIBS) $(call macro_libs,$(1)),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_$(1)) > $(EQUIV_DIR)/ref.log 2>&1
+	  $(addprefix --blackbox ,$(BLACKBOX_$(1))) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $$sources \
+	  > $(EQUIV_DIR)/ref.log 2>&1
 	$(PYTHON) tools/strip_ports.py --port scan_out --remove-cells 'TAPCELL_*' \
 	  $(BUILD)/$(1)/placed.v $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/$(1)/stages $(EQUIV_DIR)/in/stages
@@ -60,7 +65,8 @@ define equiv_recipe
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(or $(EQUIV_CLOCKS_$(1)),clk),'$(clock)'))]" \
+	  $(if $(word 2,$(EQUIV_CLOCKS_$(1))),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
