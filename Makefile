@@ -198,24 +198,14 @@ equiv-%: place-%
 # Unit top flow, kept beside the partitions' targets
 -include flow/telesto_wau/top.mk
 include flow/common/measure.mk
+include flow/common/picture.mk
 
-# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF and constraints
 LEVELS := $(PARTITIONS) telesto_wau
-HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff signoff
-handoff: $(addprefix final-,$(LEVELS))
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(HANDOFF)/$$level/ && \
-	  cp $(call flow_results,$$level)/6_final.spef $(HANDOFF)/$$level/final.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_{slow,typical,fast}.lib \
-	    $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -R $(HANDOFF)
+# Hand-off views of every level
+include flow/common/handoff.mk
+
+.PHONY: signoff
 
 # Every level from the RTL to GDS, the whole sign-off of each, one after the other, then the
 # project's own checks and measurements
