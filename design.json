@@ -61,10 +61,10 @@
       "+test=errors",
       "+test=overflow",
       "+test=ordering",
-      "+test=core_reset",
+      "+test=core_reset +verilator+rand+reset+2",
       "+test=apb",
       "+test=apb_reset",
-      "+test=reset_min"
+      "+test=reset_min +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

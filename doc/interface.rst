@@ -270,6 +270,39 @@ Results leave in row order, one for each accepted frame. ``m_result_tready`` may
 any time. The output buffer then fills and ``s_frame_tready`` drops, and nothing is lost.
 Results of one partition may still be leaving while the next partition is built.
 
+Build timing
+------------
+
+The cycle in which ``s_frame_tready`` first rises for a partition follows exactly from the cycles
+in which the unit took that partition's rows. The latencies in this section were measured on the
+RTL by simulation, and every testbench run checks the rise to the cycle against a model of the
+schedule below. Cycle numbers count ``clk`` cycles, a word "taken" in cycle t is on the write bus
+in cycle t+1, and "the gather" is the build gather described in the specification under Build.
+
+1. A leaf word can be taken from the second cycle after the one in which its last row (row 4g+3,
+   or the partition's last row) was taken. Leaf words are taken in order.
+2. The write bus takes at most one word a cycle. A parent completed in that cycle goes first,
+   then a closing word, then the oldest leaf word that can be taken.
+3. The aggregate of a word that is on the bus in cycle b arrives at the gather in cycle b+7.
+   An arriving aggregate of lane 3 from a word of levels 0 to 4 completes its parent, which is
+   taken in the same cycle. Aggregates of lanes 0 to 2 are held in the parent word, and level-5 aggregates are
+   dropped.
+4. A word's lane is its group number modulo 4. Parent groups of each level are numbered from 0 in
+   the order in which they are taken, and the root is lane 0.
+5. Closing starts at level 1 in the cycle after the last leaf word is taken. In a cycle with no
+   completion, the level under way is ready once no aggregate of the level below is outstanding.
+   An aggregate counts as outstanding from the cycle after its word is taken up to and including
+   the cycle in which it arrives. A ready level is written if it holds at least one child, and
+   the next cycle moves on to the level above. The root ends the build.
+6. ``s_frame_tready`` rises 4 cycles after the root is taken. It is low from the partition's
+   last row until then.
+
+For N = 1 with the row taken in cycle r, the leaf is taken in r+2 and its aggregate arrives in
+r+10. Level 1 is ready in r+11, when it is written, and each further level takes 9 cycles, so
+the root is taken in r+47 and ``s_frame_tready`` rises in cycle r+51. Longer partitions sent
+without gaps come out close to this, because most of their parents are written while the rows
+still arrive. For N = 271 the rise comes 50 cycles after the last row.
+
 APB
 ===
 

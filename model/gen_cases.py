@@ -219,6 +219,10 @@ def case_ordering():
     frames[4095] = (1, 2)
     case.partition(case.values(4096), frames, SUM)
     case.partition(case.values(64), case.random_frames(64), SUM)
+
+    # Sent without gaps, 271 rows end with the last level-1 word completing one cycle before a
+    # level-3 word does, so the close of level 1 comes two cycles after that level's last issue.
+    case.partition(case.values(271), case.random_frames(271), MAX)
     return case
 
 

@@ -24,6 +24,12 @@ module wau_tb;
   // can be accepted earlier than this after a partition's last row.
   localparam int BUILD_MIN_CYCLES = 30;
 
+  // build timing, from the Telesto-WAU interface under Build timing
+  localparam int LEAF_READY_CYCLES = 2;
+  localparam int AGGREGATE_CYCLES = 7;
+  localparam int FRAMES_AFTER_ROOT = 4;
+  localparam int BUS_HISTORY = 16;
+
   // Results that can still wait at the port when the next partition's first row is taken:
   // the 128 buffer slots and the four that the reader keeps in flight up to the skid register.
   localparam int RESULTS_HELD_MAX = 132;
@@ -48,6 +54,9 @@ module wau_tb;
 
   // result stream readiness
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LONG, READY_TRICKLE} ready_mode_t;
+
+  // power-up reset sequences
+  typedef enum int {POWER_LONG, POWER_TOGETHER, POWER_APART} power_t;
 
   // clocks and resets
   real period_ns = 0.889;
@@ -155,10 +164,27 @@ module wau_tb;
   logic [63:0] previous_data;
   logic previous_last;
 
+  // write bus schedule of the build
+  int leaf_group [$];
+  bit leaf_last [$];
+  longint leaf_ready [$];
+  bit bus_valid [BUS_HISTORY];
+  int bus_level [BUS_HISTORY];
+  int bus_lane [BUS_HISTORY];
+  int outstanding [5];
+  bit held [5][3];
+  int parent_count [4];
+  bit closing = 1'b0;
+  int close_level = 0;
+  bit build_open = 1'b0;
+  longint frames_open_cycle = -1;
+  int builds_timed = 0;
+
   // register state known to the bench
   int ctrl_value = 0;
   bit keeper_on = 1'b0;
   bit apb_busy = 1'b0;
+  bit apb_defined = 1'b0;
   logic [31:0] status_expected = '0;
   int status_from = 0;
 
@@ -354,7 +380,15 @@ module wau_tb;
     if (k == 0 && result_ptr < part_result_start[p] - RESULTS_HELD_MAX)
       fail($sformatf("partition %0d's first row accepted with %0d results of the last partition unsent", p,
                      part_result_start[p] - result_ptr));
-    if (k == part_rows[p] - 1) tree_cycle[p] = cycle;
+    if (k == part_rows[p] - 1) begin
+      tree_cycle[p] = cycle;
+      build_open = 1'b1;
+    end
+    if (k < part_rows[p] && (k % 4 == 3 || k == part_rows[p] - 1)) begin
+      leaf_group.push_back(k / 4);
+      leaf_last.push_back(k == part_rows[p] - 1);
+      leaf_ready.push_back(cycle + LEAF_READY_CYCLES);
+    end
     row_ptr++;
   endtask
 
@@ -369,6 +403,90 @@ module wau_tb;
     frame_cycle[frame_ptr] = cycle;
     if (first_frame_cycle < 0) first_frame_cycle = cycle;
     frame_ptr++;
+  endtask
+
+  // build schedule
+
+  task automatic schedule_reset();
+    leaf_group.delete();
+    leaf_last.delete();
+    leaf_ready.delete();
+    for (int i = 0; i < BUS_HISTORY; i++) bus_valid[i] = 1'b0;
+    for (int level = 0; level < 5; level++) begin
+      outstanding[level] = 0;
+      for (int lane = 0; lane < 3; lane++) held[level][lane] = 1'b0;
+    end
+    for (int level = 0; level < 4; level++) parent_count[level] = 0;
+    closing = 1'b0;
+    close_level = 0;
+    build_open = 1'b0;
+    frames_open_cycle = -1;
+  endtask
+
+  // One cycle of the gather's write bus. Parent index p is the word of level p + 1.
+  task automatic schedule_cycle();
+    int arrival;
+    bit arrived;
+    int arrival_level;
+    int arrival_lane;
+    bit completion;
+    bit close_ready;
+    bit close_issue;
+    bit issue_parent;
+    bit take_leaf;
+    int p;
+    int next;
+
+    arrival = int'((cycle + BUS_HISTORY - AGGREGATE_CYCLES) % BUS_HISTORY);
+    arrived = bus_valid[arrival];
+    arrival_level = bus_level[arrival];
+    arrival_lane = bus_lane[arrival];
+    bus_valid[arrival] = 1'b0;
+
+    // level 5 aggregates are dropped
+    completion = arrived && arrival_level < 5 && arrival_lane == 3;
+    close_ready = closing && !completion && outstanding[close_level] == 0;
+    close_issue = close_ready && (held[close_level][0] || held[close_level][1] || held[close_level][2]);
+    issue_parent = completion || close_issue;
+    p = completion ? arrival_level : close_level;
+    take_leaf = !issue_parent && leaf_ready.size() > 0 && leaf_ready[0] <= cycle;
+
+    // the word goes onto the bus in the next cycle, in the bank of its lane
+    next = int'((cycle + 1) % BUS_HISTORY);
+    bus_valid[next] = issue_parent || take_leaf;
+    bus_level[next] = issue_parent ? p + 1 : 0;
+    if (issue_parent) bus_lane[next] = (p == 4) ? 0 : parent_count[p] % 4;
+    else if (take_leaf) bus_lane[next] = leaf_group[0] % 4;
+
+    if (issue_parent && p < 4) outstanding[p + 1]++;
+    if (take_leaf) outstanding[0]++;
+    if (arrived && arrival_level < 5) outstanding[arrival_level]--;
+    if (issue_parent)
+      for (int lane = 0; lane < 3; lane++) held[p][lane] = 1'b0;
+    if (arrived && arrival_level < 5 && arrival_lane != 3) held[arrival_level][arrival_lane] = 1'b1;
+
+    if (issue_parent && p == 4) begin
+      for (int level = 0; level < 4; level++) parent_count[level] = 0;
+      frames_open_cycle = cycle + FRAMES_AFTER_ROOT;
+    end else if (issue_parent) begin
+      parent_count[p] = (parent_count[p] + 1) % (256 >> (2 * p));
+    end
+
+    if (take_leaf && leaf_last[0]) begin
+      closing = 1'b1;
+      close_level = 0;
+    end else if (issue_parent && p == 4) begin
+      closing = 1'b0;
+    end else if (close_ready) begin
+      if (close_level == 4) closing = 1'b0;
+      else close_level++;
+    end
+
+    if (take_leaf) begin
+      void'(leaf_group.pop_front());
+      void'(leaf_last.pop_front());
+      void'(leaf_ready.pop_front());
+    end
   endtask
 
   function automatic bit row_offer_allowed();
@@ -390,6 +508,24 @@ module wau_tb;
     row_fire = s_row_tvalid && s_row_tready;
     frame_fire = s_frame_tvalid && s_frame_tready;
     result_fire = m_result_tvalid && m_result_tready;
+
+    if (!rst_n) schedule_reset();
+    else schedule_cycle();
+
+    // frames are first taken in the cycle that the build schedule gives
+    if (rst_n && build_open) begin
+      if (cycle == frames_open_cycle) begin
+        if (s_frame_tready !== 1'b1)
+          fail($sformatf("s_frame_tready is %b in cycle %0d, where the build schedule opens the query phase",
+                         s_frame_tready, cycle));
+        else builds_timed++;
+        build_open = 1'b0;
+      end else if (s_frame_tready !== 1'b0) begin
+        fail($sformatf("s_frame_tready rose in cycle %0d, before the build schedule opens the query phase (%0d)",
+                       cycle, frames_open_cycle));
+        build_open = 1'b0;
+      end
+    end
 
     // no transfer while the core is in reset
     if (!rst_n) begin
@@ -478,11 +614,12 @@ module wau_tb;
     if (rst_n) first_after_reset = 1'b0;
   end
 
-  // APB checks
+  // APB checks, from the first presetn on
   always @(posedge pclk) begin
     if (!presetn) begin
+      apb_defined = 1'b1;
       if (apb_pready !== 1'b0) fail("apb_pready is not low while presetn is low");
-    end else begin
+    end else if (apb_defined) begin
       if ($isunknown(apb_pready)) fail("apb_pready is unknown");
       else if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
     end
@@ -531,10 +668,13 @@ module wau_tb;
         fatal($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
     end
 
-    // the transfer ends at the next rising edge
+    // the transfer ends at the next rising edge, and the slave must ignore the bus after it
     if (done) @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = random32() % 2 == 1;
+    apb_paddr = 12'(random32());
+    apb_pwdata = random32();
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output bit error);
@@ -616,15 +756,17 @@ module wau_tb;
     return RST_N_MIN_PCLK * PCLK_PERIOD_NS + RST_N_MIN_CLK * period_ns;
   endfunction
 
-  // An access in the first pclk cycle after a core reset may still see the core in reset.
-  task automatic first_access(input logic [11:0] address, input logic [31:0] expected);
+  // An access in the first pclk cycle after a core reset may still see the core in reset. After
+  // presetn alone it must complete normally.
+  task automatic first_access(input logic [11:0] address, input logic [31:0] expected, input bit core_reset = 1'b1);
     logic [31:0] value;
     bit error;
     bit done;
     apb_transfer(1'b0, address, '0, value, error, done);
-    if (!done || (error ? value !== '0 : value !== expected))
-      fail($sformatf("first APB read of %h after reset: %h pslverr %b, expected %h or pslverr with zero",
-                     address, value, error, expected));
+    if (!done || (error && !core_reset) || (error ? value !== '0 : value !== expected))
+      fail($sformatf("first APB read of %h after %s: %h pslverr %b, expected %h%s", address,
+                     core_reset ? "rst_n" : "presetn", value, error, expected,
+                     core_reset ? " or pslverr with zero" : ""));
   endtask
 
   // Pulses rst_n between clock edges, restarts the streams at partition `restart` and reads
@@ -695,15 +837,37 @@ module wau_tb;
       fail($sformatf("streams not used up: rows %0d/%0d frames %0d/%0d", row_ptr, row_total, frame_ptr, frame_total));
   endtask
 
-  // Both resets fall shortly after time 0, so that their asynchronous clears see an edge.
-  task automatic power_up();
+  // rst_n falls shortly after time 0, before the first clk edge, so that no register is judged
+  // before its reset. POWER_TOGETHER and POWER_APART hold each reset for its minimum length
+  // exactly, for runs that start from the simulator's random state.
+  task automatic power_up(input power_t style = POWER_LONG);
     #0.05;
     rst_n = 1'b0;
-    presetn = 1'b0;
-    #(2.0 * rst_n_min_ns());
-    release_presetn();
-    #(PCLK_PERIOD_NS * 1.3);
-    rst_n = 1'b1;
+    case (style)
+      POWER_TOGETHER: begin
+        presetn = 1'b0;
+        #(PCLK_PERIOD_NS * PRESETN_MIN_PCLK);
+        presetn = 1'b1;
+        #(rst_n_min_ns() - PCLK_PERIOD_NS * PRESETN_MIN_PCLK);
+        rst_n = 1'b1;
+      end
+      POWER_APART: begin
+        #(rst_n_min_ns());
+        rst_n = 1'b1;
+        repeat (2) @(posedge pclk);
+        #(PCLK_PERIOD_NS * 0.63);
+        presetn = 1'b0;
+        #(PCLK_PERIOD_NS * PRESETN_MIN_PCLK);
+        presetn = 1'b1;
+      end
+      default: begin
+        presetn = 1'b0;
+        #(2.0 * rst_n_min_ns());
+        release_presetn();
+        #(PCLK_PERIOD_NS * 1.3);
+        rst_n = 1'b1;
+      end
+    endcase
     first_after_reset = 1'b1;
 
     // the APB side sees the core out of reset a few pclk periods later
@@ -849,7 +1013,7 @@ module wau_tb;
 
   task automatic test_core_reset();
     load_case("core_reset");
-    power_up();
+    power_up(POWER_TOGETHER);
     keeper_on = 1'b1;
     open_through(part_count - 1);
 
@@ -984,6 +1148,48 @@ module wau_tb;
     check_idle(2);
   endtask
 
+  // presetn alone, for its minimum length, falling `offset` clk cycles into a transfer and rising
+  // in any phase of pclk. A CTRL write may take effect or not, unless it completed first.
+  task automatic presetn_in_transfer(input bit write, input int offset);
+    logic [31:0] value;
+    bit error;
+    bit done;
+    bit completed;
+    int ctrl_before;
+    int written;
+
+    ctrl_before = ctrl_value;
+    written = (ctrl_before == 1) ? 2 : 1;
+    apb_lock();
+    fork
+      apb_transfer(write, write ? ADDR_CTRL : ADDR_ID, written, value, error, done);
+      begin
+        @(posedge pclk);
+        repeat (offset) @(posedge clk);
+        #(period_ns * random_range(5, 95) / 100.0);
+        presetn = 1'b0;
+        #(PCLK_PERIOD_NS * PRESETN_MIN_PCLK);
+        presetn = 1'b1;
+      end
+    join
+    completed = done;
+    if (completed && (error || (!write && value !== ID_VALUE)))
+      fail($sformatf("offset %0d: APB %s before presetn: %h pslverr %b", offset, write ? "write" : "read", value,
+                     error));
+
+    // an access in the first pclk cycle after presetn rises
+    first_access(ADDR_ID, ID_VALUE, 1'b0);
+    apb_transfer(1'b0, ADDR_CTRL, '0, value, error, done);
+    apb_unlock();
+    if (!done || error)
+      fail($sformatf("offset %0d: CTRL read after presetn: pslverr %b", offset, error));
+    else if (write ? !(value == written || (!completed && value == ctrl_before)) : value != ctrl_before)
+      fail($sformatf("offset %0d: CTRL %0d after presetn in a %s %s, was %0d", offset, value,
+                     completed ? "completed" : "cut", write ? $sformatf("write of %0d", written) : "read",
+                     ctrl_before));
+    ctrl_value = value;
+  endtask
+
   // rst_n in each clk cycle of one APB transfer
   task automatic test_apb_reset();
     logic [31:0] value;
@@ -1004,7 +1210,10 @@ module wau_tb;
     apb_transfer(1'b0, ADDR_ID, '0, value, error, done);
     span = int'(cycle - start) + 8;
     apb_unlock();
-    $display("APB read takes %0d clk cycles; sweeping the core reset over %0d", span - 8, span);
+    $display("APB read takes %0d clk cycles; sweeping each reset over %0d", span - 8, span);
+
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < span; offset++) presetn_in_transfer(write[0], offset);
 
     for (int write = 0; write < 2; write++) begin
       for (int offset = 0; offset < span; offset++) begin
@@ -1051,7 +1260,7 @@ module wau_tb;
     int restart;
 
     load_case("reset_min");
-    power_up();
+    power_up(POWER_APART);
     keeper_on = 1'b1;
     row_gap_pct = 15;
     frame_gap_pct = 15;
@@ -1127,7 +1336,8 @@ module wau_tb;
     endcase
 
     if (errors == 0) begin
-      $display("test %s: %0d results checked in %0d cycles", test_name, result_ptr, cycle);
+      $display("test %s: %0d results checked in %0d cycles, %0d builds ended on schedule", test_name, result_ptr,
+               cycle, builds_timed);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
