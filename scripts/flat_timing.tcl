@@ -55,6 +55,15 @@ foreach {instance master} $partitions {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# In the shift mode scan_en is held at 1, and the timer then passes no edge through a clock gate
+# whose test enable is that constant, which leaves the endpoints behind the banks' gates untimed.
+# The flat run leaves scan_en free instead, so the gates pass the clock and the shift and capture
+# paths are both timed at the shift period. scan_en itself is static in the test and stays untimed,
+# so the scan-enable pins are the only endpoints allowed without a constraint.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 # The kit memories have a typical view only, so they get the 10% derate of such cells at both corners.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
@@ -67,9 +76,23 @@ foreach {instance master} $partitions {
   }
 }
 
+# Every endpoint must be timed
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_report [sta::redirect_string_end]
+set unconstrained [regexp -all -line {^  \S+$} $unconstrained_report]
+if {$mode eq "shift"} {
+  set unconstrained [expr {$unconstrained - [regexp -all -line {^  \S+/SE$} $unconstrained_report]}]
+}
+
 # Slack
 puts "flat timing $mode $corner"
 set failed 0
+if {$unconstrained > 0} {
+  puts "FAIL flat timing $mode $corner endpoints: $unconstrained endpoints are not timed"
+  puts $unconstrained_report
+  incr failed
+}
 foreach {check side} {setup max hold min} {
   set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]

@@ -47,7 +47,11 @@ run-final-telesto_wau:
 	$(call orfs,telesto_wau) clean_finish
 	$(call orfs,telesto_wau) do-finish
 	$(call orfs,telesto_wau) do-gds
-	cp $(call flow_results,telesto_wau)/6_final.def $(BUILD)/telesto_wau/final.def
+	# The flow's own final DEF leaves out the routing blockages over the chip's network tracks, so
+	# the final DEF is written again from the database with them.
+	rm -f $(call flow_results,telesto_wau)/6_final.odb.def
+	$(call orfs,telesto_wau) 6_final.odb.def
+	cp $(call flow_results,telesto_wau)/6_final.odb.def $(BUILD)/telesto_wau/final.def
 	cp $(call flow_results,telesto_wau)/6_final.v $(BUILD)/telesto_wau/final.v
 	cp $(call flow_results,telesto_wau)/6_final.gds $(BUILD)/telesto_wau/final.gds
 	$(call orfs,telesto_wau) run RUN_SCRIPT=$(CURDIR)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=7_final_report
