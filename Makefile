@@ -204,6 +204,7 @@ LEVELS := $(PARTITIONS) telesto_wau
 
 # Hand-off views of every level
 include flow/common/handoff.mk
+include flow/common/docs.mk
 
 .PHONY: signoff
 

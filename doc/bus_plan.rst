@@ -8,91 +8,94 @@ Every bank is the same ``wau_bank`` master. A bank takes its own lane (lane 0) a
 passes the lanes of the banks east of it through to its east side, shifted down by one, so the pins of
 lane k+1 on the west side and of lane k on the east side sit at the same height. Station s0 in the top
 column and station s2 in channel c2 register the buses, so that no top-level leg crosses more than two
-banks.
+banks. The control group joins the query partition to the top's ingest and APB registers, and the scan
+chains of bank 3 run from the west edge to the bank's south pins.
 
-The figures here come from the RTL and the floorplan of this revision. Wire lengths are taken from the
-outline in the specification (section Floorplan) and are estimates until the unit is routed.
+The bus widths, lanes and stations follow from the RTL and are described in the Telesto-WAU
+specification (sections Hierarchy and Floorplan). Every figure below is measured on the routed unit by
+``make docs-figures`` and is written into the tables under ``doc/generated``, each of which names the
+layout, the timing or sign-off run and the commit that it comes from. The tables must be made again
+after every new layout.
 
 Buses
 =====
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 42 42
 
    * - bus
-     - bits
      - content
-     - direction
-     - registered at
+     - direction and registers
    * - write bus
-     - 269
      - ``wr_valid[3:0]``, ``wr_addr[8:0]``, ``wr_data[255:0]``
-     - gather to banks (east)
-     - gather's write-bus register, s2, bank input
+     - gather's write-bus register to each bank's input register, through s2 for banks 2 and 3
    * - aggregates
-     - 260
      - ``ag_valid[3:0]``, ``ag_data`` (4 lanes of 64)
-     - banks to gather (west)
-     - bank output, s2, gather input register
+     - bank output registers to the gather input register, through s2 for banks 2 and 3
    * - requests
-     - 56
      - ``rq_valid[3:0]``, ``rq_addr`` (4 x 9), ``rq_mask`` (4 x 4)
-     - query to banks (east)
-     - issue request register, s0, s2, bank input
+     - query request registers to s0, then to the bank input registers, through s2 for banks 2 and 3
    * - responses
-     - 260
      - ``rs_valid[3:0]``, ``rs_data`` (4 lanes of 64)
-     - banks to query (west)
-     - bank response register, s2, s0, issue response register
+     - bank response registers to s0, through s2 for banks 2 and 3, then to the query response
+       registers
    * - control
-     - 30
      - ``ctl_`` group
-     - both ways
-     - both ends
+     - both ways between the query partition and the top's ingest and APB registers
+   * - scan to bank 3
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - unit ports to the heads and from the tails of bank 3's four chains, unregistered in the top
 
-The write bus carries one word a cycle with the owning bank's lane valid; its address and data pass
-every bank whole. Station s2 registers only the lanes that still have a bank east of it (lanes 0 and 1
-at its position), so s2 holds 267 bits of the write bus, 28 of the requests, and 130 each of the
-aggregates and responses. Station s0 holds all 56 request bits and all 260 response bits. Lanes that
-no bank uses are tied to 0 in the top where they end (bank 2's west lanes 2 and 3, bank 1's east input
-lane 2 and all of bank 3's east inputs).
+The routed figures of each bus are given below. A bit is counted from the register that launches it
+to the registers that capture it, through buffers, inverters and partition pins. Its bits are those
+launched outside the stations, and its register-to-register bits count every station stage again.
+The top wire is the routed length of the bus's nets in the top. The feedthrough wire is that of the
+buffered feedthroughs inside the banks, counted where the bit goes on beyond the bank. The longest bit
+is the longest register-to-register bit, with the wire in the top and in the feedthroughs it crosses.
+Where a scan chain is stitched through a bus register, the stitch shares the register's output net,
+and its wire is part of the figures.
+
+.. include:: generated/bus_plan_buses.rst
+
+Feedthroughs
+============
+
+The feedthroughs are wires in the RTL and buffers in the layout. The write address and data feed the
+bank's own input register and the feedthrough from the same west pin, and their figures include the
+branch to that register. A feedthrough is counted as used in a bank where its far side reaches a
+register of the bus. Bank 3 passes nothing on, and bank 2 and bank 1 pass only the lanes of the banks
+beyond them.
+
+.. include:: generated/bus_plan_feedthroughs.rst
 
 Legs
 ====
 
-====================================== ==================== =================== ===============
-leg                                    crosses              length (um, est.)   budget
-====================================== ==================== =================== ===============
-issue request register to s0           channel cq           up to 80            one cycle
-s0 to bank 0 own input                 channel c0           up to 80            one cycle
-s0 to bank 1 own input                 bank 0 feedthrough   up to 160           one cycle
-s0 to s2                               banks 0 and 1        up to 240           one cycle
-s2 to bank 2 own input                 none                 up to 10            one cycle
-s2 to bank 3 own input                 bank 2 feedthrough   up to 90            one cycle
-gather write-bus register to s2        banks 0 and 1        up to 240           one cycle
-bank 3 own output to s2                bank 2 feedthrough   up to 90            one cycle
-s2 to gather input register            banks 1 and 0        up to 240           one cycle
-bank 1 own output to s0                bank 0 feedthrough   up to 160           one cycle
-s0 to issue response register          channel cq           up to 80            one cycle
-====================================== ==================== =================== ===============
+A leg runs from one register of a bus to the next. The worst slack of each leg comes from the unit
+timed flat, with the routed netlists and extracted parasitics of every level and the top's constraints,
+at the slow and fast corners (``scripts/leg_slack.tcl``, on exactly the inputs of ``make
+flat-timing``). The corner that gave the worst figure is named beside it. The scan legs are also timed
+in the ``shift`` mode. The partitions' own paths are timed here with the top's constraints, so their
+port budgets do not apply. The budgets and the legs they close against are tabulated in Partition
+budgets.
 
-Inside a bank a feedthrough may take at most 20% of the period (178 ps) from pin to pin, and the bank's
-own inputs and outputs reach their registers within 25% of the period. The specification tabulates each
-leg against 889 ps less the setup uncertainty and the derates (section Budgets).
+.. include:: generated/bus_plan_legs.rst
 
-Layers
-======
-
-The banks route on M1 to M6 and place every west and east pin on M6, because the macro columns at both
-edges block M4 there. The feedthroughs cross each bank on M6 over the macros and on M4 and M6 through
-the logic between the macro columns, buffered but not registered. In the top the buses run on M4 and
-M6 across the channels, and the top may also use M7, except every third M7 track, which belongs to the
-chip network. M8 and M9 carry power.
+In the ``shift`` mode, where ``scan_en`` is held at 1 by case analysis, the timer reports the first
+flop of each bank chain as unclocked. These flops sit behind the banks' clock gates, whose test enable
+is ``scan_en``. The same happens when a bank is timed alone with its own ``shift`` constraints in the
+same timer. The scan input legs into the banks are therefore not timed flat in that mode, the table
+says so, and ``make docs-figures`` fails on them until the cause is found.
 
 Round trip
 ==========
 
-A read leaves the issue request register and returns to the issue response register 7 cycles later for
-banks 0 and 1 and 9 cycles later for banks 2 and 3, without contention. The testbench's
-``+test=latency`` run reads the longest round trip seen from the ROUND_TRIP register after single-read
-frames to bank 3 and prints ``FIGURE round_trip_cycles 9`` (commit 57292df), against the limit of 13.
+A read leaves the query partition's request register and returns to its response register 7 cycles
+later for banks 0 and 1 and 9 cycles later for banks 2 and 3, without contention (Telesto-WAU
+specification, section Read round trip). The testbench's ``+test=latency`` run reads the longest round
+trip seen from the ROUND_TRIP register after single-read frames to bank 3 and prints it as
+``FIGURE round_trip_cycles``. The figure of the last whole sign-off run of the unit is given below,
+against the goal of its sign-off configuration.
+
+.. include:: generated/bus_plan_round_trip.rst
