@@ -6,7 +6,8 @@ The architecture was reviewed before design work by reviewers who had no part in
 finding came with a failing case, was checked against the architecture and was fixed there, and
 no requirement was eased. DR-01 to DR-14 are the findings of that review, as kept in the design
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
-written, and each of them held. DR-19 came from the first workload run of the RTL. The
+written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
+from the first layouts, and DR-23 to DR-30 from the closure runs. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -203,6 +204,84 @@ Verification.
      - s0 is fenced into a 6 um strip of the column along channel c0. Global routing ends with no
        overflow.
      - top routing run (``runs/`` top sign-off record)
+   * - DR-23
+     - The sign-off power and IR checks charged the kit memories only their Liberty power (3.2 mW a
+       ``fakeram_256x128`` at the workload), so each bank read 14.6 mW and the top 83 mW. The own
+       drop analysis charged other power again (the slow corner at 0.63 V, an input activity of 0.1,
+       and the solver's own Liberty power on top of the charged figures), and read the top at
+       2.03% and 3.64% against sign-off's 0.89% and 1.67%.
+     - medium
+     - The limits add the specification's memory power (4 mW and 2 mW) to the Liberty figure, which
+       brings a bank to 30.6 mW and the unit to 149 mW. The own analysis now charges every instance
+       with the level's sign-off power report, at the typical corner and 0.70 V, and reads no timing
+       libraries. On the partitions the two agree to the hundredth of a point.
+     - sign-off ``power`` and ``ir`` at every level, ``make measure-ir`` (``runs/`` IR record)
+   * - DR-24
+     - The VSS drop of the top was twice the VDD drop, worst at the query partition's west side. The
+       nearest VSS pads stand at x = 50 and 100 um, so the query partition (then 1 to 56 um) drew its
+       ground current up to 50 um sideways through one 1.6-um M8 strap every 10 um.
+     - medium
+     - The M8 and M9 straps are 1.8 um wide at a 5.6 um pitch (from 1.6 um at 10 um), under the
+       width at which the deck wants two cuts. The mesh conducts twice as well, and with the
+       memories' power the top reads 0.64% (VDD) and 0.73% (VSS) in the own analysis.
+     - sign-off ``ir`` of the top, ``make measure-ir`` (``runs/`` IR record)
+   * - DR-25
+     - The query partition sat 1 um from the west edge, where no rows lie, so its 102 stream ports
+       met its pins with no port buffer (sign-off ``electrical``).
+     - medium
+     - The partition moved 6 um east. The strip between it and the edge has rows, and each stream
+       port's buffer sits there beside its pin. At placement the top's legs take 24.0 ps in and 38.0
+       ps out against the 40 and 50 ps that the partition's budgets leave. Routed, the input legs
+       carry hold buffers and the output legs a slower port buffer (DR-30).
+     - sign-off ``electrical`` of the top, ``make measure-query-legs``
+   * - DR-26
+     - The routed partitions filled 53.3% (bank) and 56.1% (query) of outlines sized from their
+       placed areas, against 52% and 54%.
+     - low
+     - Each outline is sized from its routed area: the bank is 73.5 um wide (51.5% routed) and the
+       query partition 58.0 um (53.5%). The top column gave up the width.
+     - ``make measure`` (utilization at or under the target and within one point of it)
+   * - DR-27
+     - The sign-off register check reported two top registers (``u_gather.arr_valid_q``,
+       ``bank0_wr_valid``) whose next states differ from the RTL. The synthesized netlist is equal to
+       the RTL: the check pairs flops with RTL bits by name and reads the one-bit unpacked array
+       ``u_gather.tag_valid_q`` as a packed vector with its bits reversed, so the netlist's element 6
+       meets the RTL's element 0, a wire. The same netlist passes when the array is written packed,
+       and a three-element case of the same form fails alike.
+     - low (no design fault)
+     - No design change. ``make equiv-telesto_wau`` proves the placed top equal to its RTL with the
+       partitions compared at their pins, and the row stays open in the sign-off pending list as a
+       fault of the check.
+     - ``make equiv-telesto_wau``
+   * - DR-28
+     - A scan chain whose slab held both column flops and station s2's flops turned from the column
+       to channel c2 at the north edge, where the banks reach the outline. Global routing of the
+       first layout with the new outlines overflowed there (2,322 tracks) and did not converge.
+     - medium
+     - The flops in channel c2 get scan chains of their own (two of the eight on ``clk``), so no
+       chain crosses a bank. Global routing ends with no overflow.
+     - top routing run (``runs/`` closure record)
+   * - DR-29
+     - The bank's request queue holds a read only when it meets a build write in the same cycle. The
+       unit sends reads only in the query phase and the next build's first write only after the
+       phase end, which waits for every read, so at the unit's ports the queue always stays empty.
+       Mutants in its head and tail survive the unit's testbench, and a release run does not count
+       the bank's own testbench, which fills the queue.
+     - low
+     - The specification states what the queue is for in the bank's own interface and that the unit
+       leaves it empty. The bank's testbench keeps covering it, and the release bars that rest on it
+       are listed in the run record.
+     - ``wau_bank_tb`` (``tests/bank``), ``runs/`` release record
+   * - DR-30
+     - Routed, the top's legs of the query stream ports exceed the 40 ps (in) and 50 ps (out) that
+       the partition's budgets leave: 50.6 ps and 80.0 ps at the slow corner. Each input leg needs a
+       hold buffer for the partition's hold window at its pins, and the partition's output pins
+       drive the top with a 79 ps slew, which slows the port buffer and drew a repair buffer.
+     - low
+     - Open. Every such path meets setup at the top and in the flat run, so the overrun is taken out
+       of the slack of the partition's own input and output paths. A fix would re-budget the
+       partition with the hold delay and a stronger output driver at its pins.
+     - ``make measure-query-legs``, flat timing
 
 Noted items
 ===========
@@ -250,12 +329,62 @@ Mutant survivors
 ================
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level. At
-the unit top the testbench catches 25 of the 30 (the bar is 26) and 19 of the 20. The query partition
-passes both bars (29 of 30, 14 of 20), and the bank passes them (28 of 30, 19 of 20) with its own
-testbench, which drives reads beside build writes as the unit never does. Each survivor below was run
-against every bench run and examined for an input sequence, legal at the unit's ports, that would
-expose it. None was found, so the top's shortfall stays open in the sign-off pending list. The bank's
-bars rest on its own testbench, which a release run does not count.
+the unit top the testbench catches 26 of the 30 (the bar is 26) and 19 of the 20, in the
+sign-off mutant check of the RTL of commit 7bd0221 with the present testbench. The query
+partition passes both bars (29 of 30, 14 of 20), and the bank passes them (28 of 30, 19 of 20) with
+its own testbench, which drives reads beside build writes as the unit never does.
+
+One earlier survivor at the top is now caught. With the gather's level-1 lane-1 valid bit held high
+outside the cycle after a level-1 issue, level 1 is written once more at its close when the close
+is delayed a cycle by a completion, as in a 271-row partition sent without gaps. The extra word
+only covers rows past N-1, so no result changes, but the build ends two cycles late. The ordering
+run now contains that partition, and every run checks the cycle in which ``s_frame_tready`` rises
+against the build schedule of the Telesto-WAU interface.
+
+Each remaining survivor was applied by hand to a scratch copy of the RTL and run through all twelve
+bench runs, which pass, and was then examined with a probe or a proof. The proofs run Yosys with
+SymbiYosys on scratch copies, and each was also run once with a deliberately wrong environment or
+shadow, where it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - mutant
+     - why no legal input exposes it
+     - what was tried
+   * - bank 0 request queue head bit 1 stuck at 1, bank 3 tail bit 1 inverted
+     - Finding: the unit leaves every bank's request queue empty. A read waits in the queue only
+       when it meets a build write at the bank. Reads flow only in the query phase, and the next
+       build's first write leaves the top only after the phase end, which waits for every
+       response, so no read ever meets a write. Only the bank's own testbench (``tests/bank``)
+       fills the queue, and a ``--release`` run does not count that testbench, so these bits are
+       tested at the bank's sign-off alone.
+     - A probe on the queue count stayed at 0 in all twelve runs with either mutation, while the
+       same probe saw reads waiting in 3,794 cycles of the bank testbench (``+seed=1``).
+   * - issue record count bit 4 in the bank-idle term (bank 0)
+     - The bit differs only when a bank's in-order record holds 16 reads. Every read comes back
+       after a fixed round trip of 7 or 9 cycles, so at most 8 (banks 0 and 1) or 10 (banks 2 and
+       3) are outstanding.
+     - A proof (PDR) that the bit is never set, for any split traffic that pushes only into room,
+       with the banks' fixed latencies as the environment. The same proof fails with a 20-cycle
+       bank. A probe saw at most 8 and 10 outstanding reads, in the ordering run.
+   * - gather level-4 lane-2 clock gate not forced on in reset
+     - The lane register has no reset and is read only through its valid bit, which resets with
+       the same local reset and is set only by a store that also loads the register. The mutation
+       only skips loads during reset, which a store always overwrites before the lane is read.
+     - A k-induction proof that, from the first reset on, the register equals one clocked by the
+       store alone whenever the valid bit is set. It fails in 11 steps with a copy that never
+       loads. A proof of the whole gather against its mutant did not finish in 28 minutes.
+   * - APB start condition inverted in the write data holding register (control draw)
+     - APB holds the write data from the setup phase until ``apb_pready``, and the core side takes
+       the holding register within three ``clk`` cycles of the request rising, inside the access
+       phase. The register then holds the same value whichever edge loaded it.
+     - A probe compared the register with one loaded at the start, at each of the 210 core writes
+       of the twelve runs (including the ``presetn`` and ``rst_n`` sweeps of ``apb_reset``), with
+       no difference. The APB master now drives random data between transfers.
+
+The survivors of the partitions' own draws, in their sign-off runs, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -263,32 +392,17 @@ bars rest on its own testbench, which a release run does not count.
 
    * - mutant
      - why no legal input exposes it
-   * - gather level-1 lane-1 clock gate enable stuck at 1
-     - The lane's valid bit is cleared by the parent's issue in the cycle before any close of that
-       level, and a stale lane can only sit in words that cover rows past N-1, which no valid frame
-       reads.
-   * - a clock gate no longer forced on in reset (gather, bank reducers, query contexts)
+   * - a clock gate no longer forced on in reset (bank reducers, query contexts)
      - The registers behind these gates hold data only. Their valid bits are on the free clock with
        their own reset, and the data is loaded again before any valid use, so only the held value of an
        invalid lane changes, which the specification leaves open.
-   * - bank request queue head and tail bits, at the unit's ports
-     - A read waits in the queue only when it meets a write. Reads flow only in the query phase, and the
-       next build's first write leaves the top only after the phase end, which waits for every read, so
-       the queue never holds an entry at the unit's ports. The bank's own testbench fills it.
-   * - issue record count bit 4 in the bank-idle term, and the issue queue's room flag stuck true
-     - Both differ only when a bank's in-order record holds 16 reads. No bank holds a read back in the
-       query phase, so at most 10 are outstanding (the ordering run's burst of 32 nine-read frames
-       reaches 10 with the queue itself full).
+   * - the issue queue's room flag stuck true (query)
+     - It differs only when a bank's in-order record holds 16 reads, which the bank latencies rule
+       out as above.
    * - record-room flag reset to 1, lost resets of the split's ready and stage valid, lost reset of the
        bank's read valid
      - Every input of these registers is reset with them, so they reload the reset value in the first
        cycle of any reset, and the unit never resets a partition for a single cycle.
-   * - acknowledge synchronizer second stage never reset
-     - Its clear is tied inactive, since the slave stays in reset until both stages hold the present
-       acknowledge.
-   * - APB start condition inverted in the holding registers (control draw)
-     - APB holds the address and write data stable from the setup phase until ``apb_pready``, so the
-       holding registers take the same value whichever edge loads them.
    * - output buffer's idle term inverted (query, all-modules draw)
      - The phase may end a cycle or two early, but every result is already in the buffer then, and no
        output pins that timing to the cycle.

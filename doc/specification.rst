@@ -716,106 +716,122 @@ x is measured from the west edge and y from the south edge.
      - x (um)
      - y (um)
      - holds
+   * - west strip
+     - 0 to 6
+     - 38 to 184
+     - port buffers of the query partition's stream ports
    * - ``u_query``
-     - 1 to 56
+     - 6 to 64
      - 38 to 184
      - frames in and results out on its west side, ``rq``, ``rs`` and ``ctl`` on its east side
    * - top corner
-     - 0 to 56
+     - 0 to 64
      - 0 to 38
-     - ingest, APB, reset synchronizers
+     - ingest, APB, reset synchronizers, port buffers of the corner ports
    * - channel cq
-     - 56 to 65
+     - 64 to 73
      - 10 to 184
      - wires
    * - top column
-     - 65 to 128
+     - 73 to 118
      - 10 to 184
-     - steering, gather, write bus register, station s0 in a strip from 122 to 128 along c0
+     - steering, gather, write bus register, station s0 in a strip from 112 to 118 along c0
    * - channel c0
-     - 128 to 137
+     - 118 to 127
      - 10 to 184
      - wires
    * - ``u_bank0``
-     - 137 to 208
+     - 127 to 200.5
      - 10 to 184
-     - 
+     -
    * - channel c1
-     - 208 to 217
+     - 200.5 to 209.5
      - 10 to 184
      - wires
    * - ``u_bank1``
-     - 217 to 288
+     - 209.5 to 283
      - 10 to 184
-     - 
+     -
    * - channel c2
-     - 288 to 300
+     - 283 to 295
      - 10 to 184
      - station s2
    * - ``u_bank2``
-     - 300 to 371
+     - 295 to 368.5
      - 10 to 184
-     - 
+     -
    * - channel c3
-     - 371 to 380
+     - 368.5 to 377.5
      - 10 to 184
      - wires
    * - ``u_bank3``
-     - 380 to 451
+     - 377.5 to 451
      - 10 to 184
-     - 
+     -
    * - east strip
      - 451 to 460
      - 10 to 184
      - tie cells of bank 3's unused east inputs
    * - south edge channel
-     - 56 to 460
+     - 64 to 460
      - 0 to 10
      - clock trunk, reset, scan, ``cfg_op``
 
-The query partition keeps 1 um from the west edge and bank 3 ends 9 um short of the east edge, so
-that the top's wires can reach the pins on the partitions' outer edges. Station s0 is fenced into
-a 6-um strip of the column along channel c0. A fence keeps every other cell out, and fenced over the
-whole column it pushed the gather under the banks into the south channel, where global routing
-overflowed at bank 0's west edge.
+The query partition sits 6 um from the west edge. The strip between them has rows of the top's own,
+so each stream port gets its port buffer beside its pin, like every other port of the unit. Bank 3
+ends 9 um short of the east edge, so that the top's wires can reach the pins on its east edge and
+its unused east inputs get their tie cells there. Station s0 is fenced into a 6-um strip of the
+column along channel c0. A fence keeps every other cell out, and fenced over the whole column it
+pushed the gather under the banks into the south channel, where global routing overflowed at bank
+0's west edge. Station s2 has the rows of channel c2 to itself, and its flops form scan chains of
+their own, since a chain that turned from the column to c2 would cross two banks at their north
+edge, where no channel runs.
 
 Size
 ----
 
-The first synthesis and the partitions' placed netlists give the following counts. Placed
-counts are after global placement, scan insertion and repair. The top has not been placed yet.
-The run records (``runs/``) keep these figures.
+The planned size of each level is what its synthesis measures on the frozen RTL. The first
+estimates, made before any RTL existed, assumed far more logic in the bank and the top. The sign-off
+limits also carry a ceiling on synthesized cells, about twice the planned size, which catches a
+synthesis that goes wrong and is not a target. Routed counts include the clock tree, scan, hold
+and repair buffers, tie and tap cells, but no fill. They come from the partition runs of commit
+22bf9a0 and the top run of commit e162e04, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells, synthesis
+     - first estimate
+     - planned (synthesis)
      - flops
-     - cells, placed
-     - cells, first estimate
-   * - ``wau_bank`` (each)
-     - 5,080
-     - 736
-     - 6,940
+     - sign-off ceiling
+     - routed
+   * - ``wau_bank`` (each of four)
      - 22,000
+     - 5,140
+     - 736
+     - 10,400
+     - 7,553
    * - ``wau_query``
-     - 24,627
-     - 4,974
-     - 27,623
      - 20,000
+     - 24,573
+     - 4,974
+     - 40,000
+     - 28,106
    * - ``telesto_wau``, own logic
-     - 9,219
-     - 3,578 (60 on ``pclk``)
-     -
      - 12,000
+     - 9,114
+     - 3,586
+     - 18,400
+     - 17,052
 
-The bank is far below its estimate, which assumed much more logic. Its 512 words sit in the
-four macros, and its logic is little more than the 256-bit write register, two 64-bit reducers
-and the response path. Its feedthroughs are wires in the RTL and gain buffers
-only in the layout. The top's own logic is also below its estimate. The query partition is
-above it, mostly in the contexts, the combine stage and the issue queues. The unit has
-5,080 + 24,627 + 9,219 = 38,926 unique cells against the 54,000 first estimated.
+The bank is far below its estimate, which assumed much more logic. Its 512 words sit in the four
+macros, and its logic is little more than the 256-bit write register, two 64-bit reducers and the
+response path. Its feedthroughs are wires in the RTL and gain buffers only in the layout. The top's
+own logic is also below its estimate. The query partition is above it, mostly in the contexts, the
+combine stage and the issue queues. Nothing is added or cut to move a count toward the first
+estimates. The unit holds 5,140 + 24,573 + 9,114 = 38,827 unique synthesized cells, and with four
+banks 4 x 7,553 + 28,106 + 17,052 = 75,370 placed cells, against the 120,000 first estimated.
 
 Area and outline
 ----------------
@@ -824,51 +840,48 @@ The height is set by the bank. Its two macros stack to 2 x 84.0 = 168 um in each
 the blocked strip above each stack adds 6 um, which makes 174 um. The 10-um south edge channel
 below the banks brings the unit to 184 um, and the 2.5:1 ratio then gives 460 um of width.
 
-The partition outlines follow from their placed areas at their target utilizations. A placed
-area counts the cells, the tap cells and the macros.
+Each partition's outline is sized from its routed area (cells, taps and macros after the clock
+tree, hold repair and port buffers), so that the routed utilization lands at its target or at most
+one point below it. The outlines were first set from placed areas, and the routed partitions then
+filled 53.3% (bank) and 56.1% (query) of them. The routed areas below come from the partition
+runs of commit 22bf9a0.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - placed area (um²)
+     - routed area (um²)
      - macro area in it (um²)
-     - utilization
-     - area needed (um²)
+     - target
      - outline (um)
-     - placed utilization
+     - routed utilization
    * - ``wau_bank``
-     - 6,396
+     - 6,582
      - 4 x 16.72 x 84.0 = 5,618
      - 52%
-     - 6,396 / 0.52 = 12,300
-     - 71 x 174
-     - 51.8%
+     - 73.5 x 174
+     - 6,582 / 12,789 = 51.5%
    * - ``wau_query``
-     - 4,334
+     - 4,531
      - 8.36 x 33.6 = 281
      - 54%
-     - 4,334 / 0.54 = 8,026
-     - 55 x 146
-     - 54.1%
+     - 58.0 x 146
+     - 4,531 / 8,468 = 53.5%
 
-The bank comes out at 12,300 / 174 = 70.7 um, and we round it up to 71 um. The query partition
-takes the height left above the corner, 184 - 38 = 146 um, and so 8,026 / 146 = 55.0 um of
-width. The placed utilization is taken over the rows that the placer builds inside each outline,
-12,338 um² in the bank and 8,015 um² in the query partition, so 6,396 / 12,338 = 51.8% and
-4,334 / 8,015 = 54.1%.
-
-The width then closes as follows, and the top column takes what the 2.5:1 ratio leaves.
+The bank takes 6,582 / 0.515 / 174 = 73.5 um, and the query partition 4,531 / 0.535 / 146 = 58.0
+um, each aimed at half a point under its target. The bank's pins keep their heights, so one master
+still serves all four positions. The width then closes as follows, and the top column gives up
+what the partitions took.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - width (um)
-   * - gap at the west edge
-     - 1
+   * - west strip
+     - 6
    * - query partition and corner
-     - 55
+     - 58
    * - channel cq
      - 9
    * - channels c0 and c1
@@ -878,20 +891,15 @@ The width then closes as follows, and the top column takes what the 2.5:1 ratio 
    * - channel c3
      - 9
    * - four banks
-     - 4 x 71 = 284
+     - 4 x 73.5 = 294
    * - east strip
      - 9
    * - top column
-     - 460 - 1 - 55 - (9 + 9 + 9 + 12 + 9) - 284 - 9 = 63
+     - 460 - 6 - 58 - (9 + 9 + 9 + 12 + 9) - 294 - 9 = 45
 
-The top's own cells take 1,547 um² in synthesis and 2,501 um² routed, against 63 x 174 + 56 x 38
-= 10,962 + 2,128 = 13,090 um² of column and corner, about 19%. That leaves ample room for the port
-and bus buffers, with station s2 in channel c2 on top of that.
-
-The outline was fixed at RTL freeze from the placed areas above. After the clock tree, hold repair
-and port buffers, the routed partitions fill 53.3% (bank) and 56.1% (query partition) of their
-outlines, against 52% and 54%. The query partition's final figure is 2.1 points over its target,
-and stays open in the sign-off pending list.
+The top's own cells take 1,547 um² in synthesis and 2,482 um² routed (commit e162e04), against
+45 x 174 + 64 x 38 + 6 x 146 = 7,830 + 2,432 + 876 = 11,138 um² of column, corner and west strip,
+about 22%. Station s2 sits in channel c2 on top of that.
 
 Channels are at most 12 um wide, and those that carry only wires are 9 um. They can be that
 narrow because the buses only cross them. The write bus pins are at equal y on both sides of a
@@ -933,15 +941,61 @@ Power grid
 
 Each partition has its own grid on M1 to M6 with its supply pins on M6. The top has an M8 and
 M9 mesh over the whole outline. It reaches the partitions' M6 pins, and its own cells in the
-column, corner and channels, through via stacks that land on the unit's own M7 tracks, not on
-the tracks left to the chip.
+column, corner, strips and channels, through via stacks that land on the unit's own M7 tracks, not
+on the tracks left to the chip. The M8 and M9 straps are 1.8 um wide at a 5.6 um pitch, VDD and VSS
+1.0 um apart. That is just under the 1.805 um at which the deck wants two cuts for every via, and
+the spacing is the one the deck wants beside straps wider than 1 um. The M7 straps are one track
+wide at a 4.8 um pitch, because wider ones would cover the chip's network tracks.
 
 The static IR drop limit of 3% per rail is shared as 2% for the top and 1% for each partition,
-because the drops of the two levels add. At 0.63 V that is 12.6 mV for the top and 6.3 mV inside
-each partition. The analysis feeds each rail from the chip's bump sites over the unit. The chip's
-bump map is not given, and we assume each rail's bumps on a 50-um grid with 16-um pads. Each
-``fakeram_256x128`` is counted at 4 mW and the ``fakeregfile_128x64`` at 2 mW, and the logic at
-the activity of the workload run.
+because the drops of the two levels add. The drop is taken at the typical corner, at which the
+power is taken, so at 0.70 V that is 14 mV for the top and 7 mV inside each partition. The analysis
+feeds each rail from the chip's bump sites over the unit. The chip's bump map is not given, and we
+assume each rail's bumps on a 50-um grid with 16-um pads, VDD pads centred at x = 25 + 50i um and
+VSS pads at x = 50 + 50i um, both at y = 25 + 50j um. Each rail is fed at every M9 strap of its own
+that lies wholly under one of its pads, at the pad's centre and 6 um above and below it (264 points
+a rail). A partition is fed over its own M6 supply pins.
+
+Each memory is charged its Liberty power at the workload's activity plus 4 mW for a
+``fakeram_256x128`` and 2 mW for the ``fakeregfile_128x64``, and the logic its power at the
+activity of the workload run. The unit then draws 149 mW: 30.6 mW in each bank, 19.8 mW in the
+query partition and 6.8 mW in the top's own cells (sign-off power runs of commits 22bf9a0 and
+e162e04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - drop VDD
+     - drop VSS
+     - limit
+   * - ``wau_bank``
+     - 30.6
+     - 0.43%
+     - 0.67%
+     - 1%
+   * - ``wau_query``
+     - 19.8
+     - 0.36%
+     - 0.36%
+     - 1%
+   * - ``telesto_wau``
+     - 149.0
+     - 0.66% (0.64%)
+     - 0.78% (0.73%)
+     - 2%
+   * - top and worst partition
+     -
+     - 1.07%
+     - 1.40%
+     - 3%
+
+The figures are the sign-off IR check's, and in parentheses the own analysis of the same layout,
+which charges every instance with the sign-off power report. Both agree exactly on the partitions
+and within 0.05 points on the top. That last difference has not been traced. The last row adds
+the top's worst drop to the worst partition's, which overstates the sum, because the two worst
+points lie in different places.
 
 Clock tree
 ==========
@@ -1135,7 +1189,8 @@ Verification
 ============
 
 The top-level testbench (``wau_tb``) is self-checking against the reference model and is
-selected by plusargs. A run's name is its plusargs joined by commas.
+selected by plusargs. A run's name is its plusargs joined by commas. The case files in
+``tests/cases`` are generated from the reference model by ``model/gen_cases.py``.
 
 .. list-table::
    :header-rows: 1
@@ -1162,18 +1217,83 @@ selected by plusargs. A run's name is its plusargs joined by commas.
        its own frames
    * - ``+test=ordering``
      - N = 17 aggregate order, nine reads in one bank, frames N-2 on bank 3 and N-1 on bank 0
-       followed at once by the next build, frames offered during the build
-   * - ``+test=core_reset``
-     - ``rst_n`` alone in mid-build and mid-query with all contexts busy, an access in the first
-       cycle after reset, the stream rules in reset
+       followed at once by the next build, frames offered during the build, and 271 rows without
+       gaps, where a level-3 completion falls in the cycle after level 1's last one
+   * - ``+test=core_reset +verilator+rand+reset+2``
+     - both resets together at their minimum lengths from a random start, then ``rst_n`` alone
+       in mid-build, in mid-query with all contexts busy and with the output buffer full, an
+       access in the first cycle after reset, the stream rules in reset
    * - ``+test=apb``
      - register access and clear behaviour across the clock domains, ``presetn`` alone in
        mid-APB traffic
    * - ``+test=apb_reset``
-     - ``rst_n`` asserted in each ``clk`` cycle of an APB read and of an APB write
-   * - ``+test=reset_min``
-     - ``rst_n`` and ``presetn`` at their minimum lengths, alone and together, after random
-       traffic
+     - ``presetn`` and then ``rst_n``, each at its minimum length, asserted in each ``clk`` cycle
+       of an APB read and of an APB write
+   * - ``+test=reset_min +verilator+rand+reset+2``
+     - ``rst_n`` alone and then ``presetn`` alone at their minimum lengths from a random start,
+       then each alone and both together at their minimum lengths after random traffic
+
+Every run checks each result against the model, the stream rules in and out of reset, and the
+cycle in which ``s_frame_tready`` first rises after each partition's rows. The testbench keeps a
+model of the write bus schedule given in the Telesto-WAU interface under Build timing, fed with
+the rows that the unit takes, so the rise is checked to the cycle with gaps, row overflow and
+resets as well. Between transfers the APB master drives random address, data and direction.
+
+Runs with ``+verilator+rand+reset+2`` start the simulator with every register and memory at a
+random two-state value, drawn from the simulator's seed (``+verilator+seed+1`` in the sign-off
+bench check). The testbench judges the APB outputs only from the first ``presetn`` on, since the
+APB side may run unreset before then.
+
+Reset tests
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - case
+     - run
+     - check
+   * - ``rst_n`` alone in mid-traffic
+     - ``core_reset``, ``reset_min``
+     - readies and ``m_result_tvalid`` low in every cycle of the reset, CTRL, STATUS, ROWS and
+       ROUND_TRIP at their reset values, every result of the restarted partitions, the build
+       schedule of each restarted build
+   * - ``presetn`` alone in mid-traffic
+     - ``apb``, ``reset_min``
+     - no transfer completes across ``presetn``, ``apb_pready`` low while ``presetn`` is low, CTRL
+       holds the old value or the written one, and the streams run on with every result checked
+   * - access in the first cycle after ``rst_n`` ends
+     - ``core_reset``, ``reset_min``
+     - an APB read set up in the first ``pclk`` cycle returns the register or ``apb_pslverr``
+       with zero data, and a row offered in the first ``clk`` cycle is taken within 8 cycles
+   * - access in the first cycle after ``presetn`` ends
+     - ``apb``, ``apb_reset``
+     - an APB read set up in the first ``pclk`` cycle completes without ``apb_pslverr`` and
+       returns ID
+   * - ``rst_n`` alone at its minimum length from a random start
+     - ``reset_min``
+     - power-up with the APB side still unreset, then every check above on the traffic that
+       follows
+   * - ``presetn`` alone at its minimum length from a random start
+     - ``reset_min``
+     - power-up, with the core out of reset and the APB side in its random state until then
+   * - both together at their minimum lengths from a random start
+     - ``core_reset``
+     - power-up, then every check above on the traffic that follows
+   * - each alone and both together at their minimum lengths after traffic
+     - ``reset_min``
+     - ``rst_n`` of 5 ``pclk`` periods plus 4 ``clk`` cycles and ``presetn`` of 3 ``pclk``
+       periods, the first access after each, and every result of the restarted partitions
+   * - ``rst_n`` in each cycle of an APB transfer, request and acknowledge
+     - ``apb_reset``
+     - the transfer completes, a read returns ID or ``apb_pslverr`` with zero data, and CTRL
+       reads 0 afterwards
+   * - ``presetn`` in each cycle of an APB transfer, request and acknowledge
+     - ``apb_reset``
+     - a transfer that completes before ``presetn`` is correct, the read in the first cycle
+       after ``presetn`` returns ID, and CTRL holds the old value or the written one (the
+       written one if the write completed)
 
 The workload run prints ``FIGURE workload_cycles N`` (from the first frame accepted to the last
 result accepted) and ``FIGURE workload_results N``. Their ratio must be at most 2.0 cycles per
