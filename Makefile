@@ -215,4 +215,4 @@ signoff: $(addprefix final-,$(LEVELS))
 	$(MAKE) --no-print-directory signoff-wau_query
 	$(MAKE) --no-print-directory signoff-telesto_wau
 	$(MAKE) --no-print-directory $(addprefix run-scan-sim-,$(SCAN_LEVELS)) xcheck
-	$(MAKE) --no-print-directory measure flat-timing
+	$(MAKE) -k --no-print-directory measure flat-timing
