@@ -65,13 +65,14 @@ ROUTE_SCRIPTS := flow/common/settings.mk
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 
-# Work folders of the stock flow
+# Work folders of the stock flow. Its stages run one after the other even under make -j, since a
+# call may name several stages that read each other's results.
 flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
 flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) \
   SDC_FILE=$(abspath $(SDC_$(1))) \
