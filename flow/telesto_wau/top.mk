@@ -74,6 +74,11 @@ check-floorplan-telesto_wau: place-telesto_wau
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level telesto_wau --def $(BUILD)/telesto_wau/placed.def \
 	  $(foreach level,$(PARTITIONS),--lef $(BUILD)/$(level)/abstract/$(level).lef)
 	$(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config signoff/telesto_wau.toml
+	sed '0,/"M9", [0-9.]*/s//"M9", 999.0/' signoff/telesto_wau.toml > $(BUILD)/feed_points_bad.toml
+	! $(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def \
+	  --config $(BUILD)/feed_points_bad.toml > $(BUILD)/feed_points_bad.txt
+	grep -q "^FAIL feed points: .* not as in" $(BUILD)/feed_points_bad.txt
+	echo "check-floorplan-telesto_wau: a moved feed point is caught"
 
 # The check must catch every fault planted in its bad case
 check-floorplan-bad:
@@ -86,9 +91,6 @@ check-floorplan-bad:
 	  grep -q "$$fault" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-bad: '$$fault' not caught"; exit 1; }; \
 	done
 	echo "check-floorplan-bad: every planted fault caught"
-	sed '0,/"M9", [0-9.]*/s//"M9", 999.0/' signoff/telesto_wau.toml > $(BUILD)/feed_points_bad.toml
-	! $(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config $(BUILD)/feed_points_bad.toml
-	echo "check-floorplan-bad: a moved feed point caught"
 
 .PHONY: floorplan-telesto_wau place-telesto_wau run-place-telesto_wau cts-telesto_wau final-telesto_wau \
   run-final-telesto_wau signoff-telesto_wau check-floorplan-telesto_wau \
