@@ -163,3 +163,69 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - n/a
      - 098dca4
      - flat-timing
+   * - 2026-12-23
+     - wau_bank
+     - routed, 73.5 um wide
+     - +24.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,582
+     - 22bf9a0
+     - closure
+   * - 2026-12-23
+     - wau_query
+     - routed, 58.0 um wide
+     - +7.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 4,531
+     - 22bf9a0
+     - closure
+   * - 2026-12-23
+     - telesto_wau
+     - global route, s0 and s2 chains mixed
+     - n/a
+     - n/a
+     - n/a
+     - 2,322
+     - n/a
+     - n/a
+     - 22bf9a0
+     - closure
+   * - 2026-12-23
+     - telesto_wau
+     - routed, new floorplan
+     - +81.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 62,106
+     - e162e04
+     - closure
+   * - 2026-12-23
+     - unit, flat
+     - routed, flat timing
+     - +22.9
+     - 0
+     - +13.8
+     - n/a
+     - n/a
+     - n/a
+     - e162e04
+     - closure
+   * - 2026-12-23
+     - all levels
+     - release bars
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29c11fe
+     - release-bars
