@@ -200,6 +200,7 @@ equiv-%: place-%
 -include flow/telesto_wau/top.mk
 include flow/common/measure.mk
 include flow/common/picture.mk
+include tests/formal/formal.mk
 
 LEVELS := $(PARTITIONS) telesto_wau
 

@@ -251,8 +251,10 @@ Verification.
      - low (no design fault)
      - No design change. ``make equiv-telesto_wau`` proves the placed top equal to its RTL with the
        partitions compared at their pins, and the row stays open in the sign-off pending list as a
-       fault of the check.
-     - ``make equiv-telesto_wau``
+       fault of the check. A proof of the gather checks the relation the check doubted: the write
+       bus names one bank at a time, and ``arr_valid_q`` follows the write valid and the aligned
+       valid of seven cycles before.
+     - ``make equiv-telesto_wau``, ``make formal`` (write arrival)
    * - DR-28
      - A scan chain whose slab held both column flops and station s2's flops turned from the column
        to channel c2 at the north edge, where the banks reach the outline. Global routing of the
@@ -342,9 +344,10 @@ run now contains that partition, and every run checks the cycle in which ``s_fra
 against the build schedule of the Telesto-WAU interface.
 
 Each remaining survivor was applied by hand to a scratch copy of the RTL and run through all twelve
-bench runs, which pass, and was then examined with a probe or a proof. The proofs run Yosys with
-SymbiYosys on scratch copies, and each was also run once with a deliberately wrong environment or
-shadow, where it fails.
+bench runs, which pass, and was then examined with a probe or a proof. The proofs are in
+``tests/formal`` and run with SymbiYosys on copies of the RTL patched at run time (``make formal``),
+and each has a negative case with a deliberately wrong environment or shadow, which must fail
+(``make formal-bad``). The probes were scratch runs and are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +376,10 @@ shadow, where it fails.
      - The lane register has no reset and is read only through its valid bit, which resets with
        the same local reset and is set only by a store that also loads the register. The mutation
        only skips loads during reset, which a store always overwrites before the lane is read.
-     - A k-induction proof that, from the first reset on, the register equals one clocked by the
-       store alone whenever the valid bit is set. It fails in 11 steps with a copy that never
-       loads. A proof of the whole gather against its mutant did not finish in 28 minutes.
+     - A proof (PDR) that, from the first reset on, every lane register of the gather equals one
+       clocked by the store alone whenever its valid bit is set. It fails in 11 steps with a copy
+       that misses stores. A proof of the whole gather against its mutant did not finish in 28
+       minutes.
    * - APB start condition inverted in the write data holding register (control draw)
      - APB holds the write data from the setup phase until ``apb_pready``, and the core side takes
        the holding register within three ``clk`` cycles of the request rising, inside the access
