@@ -669,7 +669,7 @@ clock gates' test enable.
    * - top, ``clk``
      - 3,518
      - 8
-     - at most 440
+     - 493 in the column, 278 in channel c2
      - 8 x 500 - 3,518 = 482
      - ``[35:28]``
    * - top, ``pclk``
@@ -684,7 +684,8 @@ chain count is a pin count on its abstract and freezes with it. The first floorp
 third of room at each level. The measured counts leave the bank far more than that, but a query
 chain can grow only to 500 / 415 = 1.20 times its length and a top core chain to
 500 / 440 = 1.14 times. These counts come from the complete RTL, so only fixes can still add
-flops, and the top can take 482 more before it needs a ninth core chain. The bank and query
+flops. The top's flops in channel c2 (station s2) form two chains of their own, so that no chain
+crosses a bank, which leaves the six column chains at 493 flops and little room. The bank and query
 chains are stitched in their placed netlists, and ``scan_out`` is tied to 0 in the RTL.
 
 Floorplan
