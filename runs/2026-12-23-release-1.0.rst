@@ -76,5 +76,5 @@ The project's own checks:
      - fail (pending): bank 83.5 ps, query 96.7 ps, top's partition pins 289.3 ps from the mean
 
 The two failing measurements are listed with their causes in ``signoff/pending`` and the review
-table (DR-30 and the clock-skew row). The hand-off views and their checks are in the hand-off
+table (DR-30 for the query legs). The hand-off views and their checks are in the hand-off
 section of the README.

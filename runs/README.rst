@@ -229,3 +229,36 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - n/a
      - 29c11fe
      - release-bars
+   * - 2026-12-23
+     - wau_bank
+     - release 1.0, SIGNOFF PASS
+     - +24.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,582
+     - 0541272
+     - release-1.0
+   * - 2026-12-23
+     - wau_query
+     - release 1.0, SIGNOFF PASS
+     - +7.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 4,531
+     - 0541272
+     - release-1.0
+   * - 2026-12-23
+     - telesto_wau
+     - release 1.0, SIGNOFF OPEN (rtl)
+     - +81.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 62,106
+     - 0541272
+     - release-1.0
