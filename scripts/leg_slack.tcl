@@ -37,6 +37,12 @@ foreach {instance master} $partitions {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# As in the flat run, scan_en stays free in the shift mode, since the timer passes no edge through a
+# clock gate whose test enable is held at 1.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 # The kit memories have a typical view only, so they get the 10% derate of such cells at both corners.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
