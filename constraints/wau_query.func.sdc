@@ -39,9 +39,17 @@ set outside [at_mean_arrival clk]
 set west_inputs [get_ports {s_frame_tdata[*] s_frame_tvalid s_frame_tlast m_result_tready}]
 set west_outputs [get_ports {s_frame_tready m_result_tdata[*] m_result_tvalid m_result_tlast}]
 set_input_delay {*}$outside -max 400 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min -30 $west_inputs
 set_output_delay {*}$outside -max 450 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
+
+# The partition keeps the top's west legs short. Its inputs may arrive 30 ps before the mean clock
+# arrival, so that the hold delay these ports need at the fast corner is put inside the partition,
+# on paths that still meet the 400 ps budget with it, rather than as a hold buffer on the top's leg
+# (27.6 ps at the slow corner, more than half the leg's budget). Its outputs reach the pin with at most 30 ps of
+# slew, so that an output driver far inside the partition no longer hands the top a slow edge (79 ps
+# at m_result_tlast) that doubles the delay of the top's port buffer.
+set_max_transition 30 $west_outputs
 
 # East side, request and response lanes and control group
 # Every east port is registered at the pin, so the top keeps 75% of the cycle on each side.

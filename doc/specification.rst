@@ -1077,8 +1077,12 @@ all four positions. The same rules apply to the query partition's east ports.
      - from pin to pin (20%)
 
 The query partition's west ports take the unit's own port delays less the top's port buffer and
-wire. We allow the top 40 ps on the way in (the port driver and a BUFx2 into about 20 um of wire,
-derated) and 50 ps on the way out (a BUFx2 driving the 5-fF port load). The query partition is
+wire. The top is allowed 40 ps on the way in (the port driver and a BUFx2 into about 20 um of wire,
+derated) and 50 ps on the way out (a BUFx2 driving the 5-fF port load). Each leg is one port buffer
+and one short wire: the top's repair is kept off the wire between the buffer and the partition's
+pin. The partition therefore takes the hold delay of its west inputs itself (they are timed as
+arriving as much as 30 ps before the mean clock arrival), and it drives its west outputs with at
+most 30 ps of slew, so that a driver deep inside it does not hand the top a slow edge. The query partition is
 therefore timed with 360 + 40 = 400 ps of input delay on ``s_frame_*`` and ``m_result_tready``
 and 400 + 50 = 450 ps of output delay on ``s_frame_tready`` and ``m_result_*``. That leaves
 (889 - 400 - 17 - 27 - 10) / 1.05 = 414 ps from an input pin to its register and

@@ -13,6 +13,7 @@ set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set skipped_ports {clk pclk test_mode scan_en}
 
 set buffered 0
+set held_legs 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -58,7 +59,31 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 7181 "No buffer was put on port $name."
   }
   $buffer setDoNotTouch 1
+
+  # The stream ports' legs between the buffer and the query partition's pin stay one short wire.
+  # The partition takes the hold delay of its west inputs itself, and its west outputs keep over
+  # 70 ps of hold slack at the fast corner; yet repair on early estimates put up to two hold
+  # buffers on 59 of the output legs, 52 ps that the leg's 50 ps budget has no room for.
+  if {[string match s_frame_* $name] || [string match m_result_* $name]} {
+    foreach iterm [$buffer getITerms] {
+      set leg [$iterm getNet]
+      if {$leg eq "NULL" || [llength [$leg getBTerms]] > 0 || [$leg getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set reaches_query 0
+      foreach other [$leg getITerms] {
+        if {[[$other getInst] getName] eq "u_query"} {
+          set reaches_query 1
+        }
+      }
+      if {!$reaches_query} {
+        utl::error FLW 7183 "Port $name: the leg [$leg getName] does not reach u_query."
+      }
+      $leg setDoNotTouch 1
+      incr held_legs
+    }
+  }
   incr buffered
 }
 global_connect
-utl::info FLW 7182 "$buffered ports buffered."
+utl::info FLW 7182 "$buffered ports buffered, $held_legs stream legs to the query partition held as single wires."

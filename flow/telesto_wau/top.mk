@@ -7,7 +7,9 @@ TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).l
   $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_fast.lib)
 
 # The partition views come from the partitions' own flows, which rebuild them whenever their
-# inputs change, so a view that is merely present is never taken as current.
+# inputs change, so a view that is merely present is never taken as current. Placement and the
+# tree repair timing against the views, so their stages redo when a view changes, even where the
+# floorplan comes out the same.
 floorplan-telesto_wau: synth-telesto_wau $(addprefix abstract-,$(PARTITIONS))
 	$(STAMP) $(BUILD)/telesto_wau/.stamp/floorplan $(BUILD)/telesto_wau/floorplan.def "$(FLOW_DONT_USE)" \
 	  $(BUILD)/telesto_wau/synth.v $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
@@ -15,7 +17,7 @@ floorplan-telesto_wau: synth-telesto_wau $(addprefix abstract-,$(PARTITIONS))
 
 place-telesto_wau: floorplan-telesto_wau
 	$(STAMP) $(BUILD)/telesto_wau/.stamp/place $(BUILD)/telesto_wau/placed.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/telesto_wau/floorplan.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_SCRIPTS) \
+	  $(BUILD)/telesto_wau/floorplan.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-place-telesto_wau
 
 run-place-telesto_wau:
@@ -26,10 +28,11 @@ run-place-telesto_wau:
 	cp $(call flow_results,telesto_wau)/scan_chains.txt $(BUILD)/telesto_wau/
 	head -2 $(BUILD)/telesto_wau/reports/placed_timing.rpt
 
-# Clock tree with the top's own hooks, then repair against it
+# Clock tree with the top's own hooks, then repair against it. The placed DEF does not carry what
+# the placement scripts set on nets (dont_touch), so those scripts count as the tree's inputs too.
 cts-telesto_wau: place-telesto_wau
 	$(STAMP) $(BUILD)/telesto_wau/.stamp/cts $(call flow_results,telesto_wau)/4_cts.odb "$(FLOW_DONT_USE)" \
-	  $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_CTS_SCRIPTS) \
+	  $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) $(TOP_CTS_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-cts-telesto_wau
 
 # Routing takes the partitions' pattern rule, since the top adds no hook there. The final step
