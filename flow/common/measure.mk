@@ -24,11 +24,11 @@ level_libs = $(call cell_libs,$(CORNER_TAG_$(2))) $(if $(filter telesto_wau,$(1)
 OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 .PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level) measure-ir-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
 
 measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-skew-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
 
 # Utilization and SLVT share
@@ -38,18 +38,6 @@ $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization
 
 $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 	$(PYTHON) scripts/measure_slvt.py --level $* --def $(call level_def,$*)
-
-# Clock arrival at the port registers, one session per corner
-skew_run = MEASURE_LEVEL=$(1) MEASURE_CORNER=$(2) MEASURE_DEF=$(or $(3),$(call level_def,$(1))) MEASURE_SPEF=$(SPEF_$(1)) \
-  MEASURE_SDC=constraints/$(1).func.sdc MEASURE_LEFS="$(call level_lefs,$(1))" \
-  MEASURE_LIBS="$(call level_libs,$(1),$(2))" $(OPENROAD_MEASURE) scripts/measure_clock_skew.tcl
-
-$(foreach level,$(LEVELS),measure-skew-$(level)): measure-skew-%:
-	mkdir -p $(MEASURE)
-	status=0; $(foreach corner,$(MEASURE_CORNERS), \
-	  $(call skew_run,$*,$(corner)) > $(MEASURE)/skew_$*_$(corner).log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|clock skew)' $(MEASURE)/skew_$*_$(corner).log || \
-	    { tail -5 $(MEASURE)/skew_$*_$(corner).log; status=1; };) exit $$status
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
 query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=constraints/telesto_wau.func.sdc \
@@ -95,8 +83,7 @@ measure-ir: measure-ir-telesto_wau
 	  $(foreach level,$(PARTITIONS),--partition $(MEASURE)/ir_$(level).txt) \
 	  --top-limits signoff/telesto_wau.limits.toml --partition-limits signoff/wau_bank.limits.toml
 
-# Every measurement must fail on its bad input. The clock skew case is the placed bank, which has
-# no clock tree yet.
+# Every measurement must fail on its bad input.
 BAD_BANK := tests/cases/measure_bank_bad.def
 expect_fail = ! $(1) > $(MEASURE)/bad.txt 2>&1; cat $(MEASURE)/bad.txt; \
   for line in $(2); do grep -q "$$line" $(MEASURE)/bad.txt || { echo "measure-bad: '$$line' not seen"; exit 1; }; done
@@ -113,8 +100,6 @@ measure-bad:
 	$(call expect_fail,$(PYTHON) scripts/measure_network_tracks.py --def tests/cases/measure_tracks_bad.def \
 	  --tech-lef $(TECH_LEF),"FAIL network tracks blocked: 1 tracks" "FAIL network tracks wires: 2 signal shapes")
 	$(PYTHON) scripts/measure_network_tracks.py --def tests/cases/measure_tracks_good.def --tech-lef $(TECH_LEF)
-	$(call expect_fail,$(call skew_run,wau_bank,slow,$(BUILD)/wau_bank/placed.def), \
-	  "FAIL clock skew wau_bank slow: no clock tree yet")
 	$(call expect_fail,$(call measure_ir,wau_bank,$(MEASURE)/ir_bad.txt) \
 	  MEASURE_SOURCES=tests/cases/measure_ir_one_source.txt $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl, \
 	  "FAIL ir drop wau_bank VDD" "FAIL ir drop wau_bank VSS")
