@@ -7,7 +7,7 @@ finding came with a failing case, was checked against the architecture and was f
 no requirement was eased. DR-01 to DR-14 are the findings of that review, as kept in the design
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
-from the first layouts, and DR-23 to DR-30 from the closure runs. The
+from the first layouts, and DR-23 to DR-31 from the closure runs. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -276,14 +276,28 @@ Verification.
      - ``wau_bank_tb`` (``tests/bank``), ``runs/`` release record
    * - DR-30
      - Routed, the top's legs of the query stream ports exceed the 40 ps (in) and 50 ps (out) that
-       the partition's budgets leave: 50.6 ps and 80.0 ps at the slow corner. Each input leg needs a
-       hold buffer for the partition's hold window at its pins, and the partition's output pins
-       drive the top with a 79 ps slew, which slows the port buffer and drew a repair buffer.
+       the partition's budgets leave: 50.6 ps and 80.0 ps at the slow corner. Each input leg carried
+       a hold buffer for the partition's hold window at its pins, and the partition's output buffer
+       of ``m_result_tlast`` sat 76 um from its pin, so the pin drove the top with a 79 ps edge,
+       which slowed the port buffer and drew a repair buffer. With those fixed, repair still put
+       hold buffers on 59 output legs that kept about 70 ps of hold slack without them.
      - low
-     - Open. Every such path meets setup at the top and in the flat run, so the overrun is taken out
-       of the slack of the partition's own input and output paths. A fix would re-budget the
-       partition with the hold delay and a stronger output driver at its pins.
-     - ``make measure-query-legs``, flat timing
+     - The query partition takes its west inputs' hold delay itself (timed as arriving up to 30 ps
+       before the mean clock arrival) and drives its west outputs with at most 30 ps of slew. The
+       top keeps each stream leg, from the port buffer to the partition's pin, as one dont_touch
+       wire. Routed, the legs take 30.8 ps in and 26.2 ps out.
+     - ``make measure-query-legs``, flat timing, ``runs/`` legs record
+   * - DR-31
+     - The project's own clock skew measure read 83.5 ps (bank) and 96.7 ps (query) of
+       port-register skew and 289 ps between the partitions' clock pins at the top, where the
+       sign-off clock check read at most 7.6 ps. It took each output register's arrival at its data
+       output, clock-to-output included, and at the top compared clock pins that the tree balances
+       against each partition's insertion delay. Its rule was the sign-off clock check's own.
+     - low (no design fault)
+     - The measure is withdrawn: the requirements leave port-register skew to the sign-off clock
+       check, which the project does not copy. The top's balance against the partitions is judged
+       by hold at the fast corner, in sign-off and flat timing.
+     - sign-off ``clocks`` of each level, flat timing, ``runs/`` legs record
 
 Noted items
 ===========

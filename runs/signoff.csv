@@ -2,20 +2,20 @@ name,figure,value
 telesto_wau,bench_round_trip_cycles,9
 telesto_wau,bench_workload_cycles,7779
 telesto_wau,bench_workload_results,4096
-telesto_wau,cell_area_um2,2481.95
+telesto_wau,cell_area_um2,2504.2
 telesto_wau,core_area_um2,84575.1
 telesto_wau,cycles_per_result,1.89917
 telesto_wau,die_area_um2,84640
 telesto_wau,excepted_endpoints,548
 telesto_wau,exceptions,18
-telesto_wau,hold_slack_ns,0.013233
+telesto_wau,hold_slack_ns,0.011647
 telesto_wau,max_delays_ns,10.889
 telesto_wau,period_ns,0.889
-telesto_wau,power_mw,149.032
-telesto_wau,setup_slack_ns,0.081882
+telesto_wau,power_mw,149.29
+telesto_wau,setup_slack_ns,0.031915
 telesto_wau,synth_cells,9114
 telesto_wau,timed_endpoints,17552
-telesto_wau,wire_length_um,192829
+telesto_wau,wire_length_um,193444
 wau_bank,bench_round_trip_cycles,9
 wau_bank,bench_workload_cycles,7779
 wau_bank,bench_workload_results,4096
@@ -35,15 +35,15 @@ wau_bank,wire_length_um,135493
 wau_query,bench_round_trip_cycles,9
 wau_query,bench_workload_cycles,7779
 wau_query,bench_workload_results,4096
-wau_query,cell_area_um2,4204.45
+wau_query,cell_area_um2,4209.3
 wau_query,core_area_um2,8455.82
 wau_query,die_area_um2,8468
 wau_query,excepted_endpoints,0
 wau_query,exceptions,2
-wau_query,hold_slack_ns,0.013742
+wau_query,hold_slack_ns,0.005621
 wau_query,period_ns,0.889
-wau_query,power_mw,19.8072
-wau_query,setup_slack_ns,0.007458
+wau_query,power_mw,19.9425
+wau_query,setup_slack_ns,0.008485
 wau_query,synth_cells,24573
 wau_query,timed_endpoints,20354
-wau_query,wire_length_um,167905
+wau_query,wire_length_um,167795
