@@ -795,8 +795,8 @@ The planned size of each level is what its synthesis measures on the frozen RTL.
 estimates, made before any RTL existed, assumed far more logic in the bank and the top. The sign-off
 limits also carry a ceiling on synthesized cells, about twice the planned size, which catches a
 synthesis that goes wrong and is not a target. Routed counts include the clock tree, scan, hold
-and repair buffers, tie and tap cells, but no fill. They come from the partition runs of commit
-22bf9a0 and the top run of commit e162e04, recorded in ``runs/``.
+and repair buffers, tie and tap cells, but no fill. They come from the release run of commit
+4132f6a, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -818,13 +818,13 @@ and repair buffers, tie and tap cells, but no fill. They come from the partition
      - 24,573
      - 4,974
      - 40,000
-     - 28,106
+     - 28,032
    * - ``telesto_wau``, own logic
      - 12,000
      - 9,114
      - 3,586
      - 18,400
-     - 17,052
+     - 17,342
 
 The bank is far below its estimate, which assumed much more logic. Its 512 words sit in the four
 macros, and its logic is little more than the 256-bit write register, two 64-bit reducers and the
@@ -832,7 +832,7 @@ response path. Its feedthroughs are wires in the RTL and gain buffers only in th
 own logic is also below its estimate. The query partition is above it, mostly in the contexts, the
 combine stage and the issue queues. Nothing is added or cut to move a count toward the first
 estimates. The unit holds 5,140 + 24,573 + 9,114 = 38,827 unique synthesized cells, and with four
-banks 4 x 7,553 + 28,106 + 17,052 = 75,370 placed cells, against the 120,000 first estimated.
+banks 4 x 7,553 + 28,032 + 17,342 = 75,586 placed cells, against the 120,000 first estimated.
 
 Area and outline
 ----------------

@@ -262,3 +262,58 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,106
      - 0541272
      - release-1.0
+   * - 2026-12-23
+     - wau_query
+     - west slew limit and input hold, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,536
+     - c42ce2c
+     - legs-and-skew
+   * - 2026-12-23
+     - telesto_wau
+     - stream legs as single wires, SIGNOFF OPEN (rtl)
+     - +31.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 62,128
+     - c42ce2c
+     - legs-and-skew
+   * - 2026-12-23
+     - wau_bank
+     - release 1.1, SIGNOFF PASS
+     - +24.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,582
+     - 4132f6a
+     - release-1.1
+   * - 2026-12-23
+     - wau_query
+     - release 1.1, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,536
+     - 4132f6a
+     - release-1.1
+   * - 2026-12-23
+     - telesto_wau
+     - release 1.1, SIGNOFF OPEN (rtl)
+     - +31.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 62,128
+     - 4132f6a
+     - release-1.1
