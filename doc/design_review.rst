@@ -242,19 +242,25 @@ Verification.
        query partition 58.0 um (53.5%). The top column gave up the width.
      - ``make measure`` (utilization at or under the target and within one point of it)
    * - DR-27
-     - The sign-off register check reported two top registers (``u_gather.arr_valid_q``,
-       ``bank0_wr_valid``) whose next states differ from the RTL. The synthesized netlist is equal to
-       the RTL: the check pairs flops with RTL bits by name and reads the one-bit unpacked array
-       ``u_gather.tag_valid_q`` as a packed vector with its bits reversed, so the netlist's element 6
-       meets the RTL's element 0, a wire. The same netlist passes when the array is written packed,
-       and a three-element case of the same form fails alike.
+     - The sign-off register check reported two of the top's 3,568 registers
+       (``u_gather.arr_valid_q``, ``bank0_wr_valid``) with next states that differ from the RTL.
+       The synthesized netlist is equal to the RTL. The check pairs flops with RTL bits by name,
+       and it read the one-bit unpacked array ``u_gather.tag_valid_q [7]`` as a packed vector with
+       its bits reversed, so the netlist's element 6 met the RTL's element 0, which is a wire from
+       the write valid. A three-element array of the same form failed alike. The other one-bit
+       unpacked arrays of the top (``partial_valid_q [5][3]`` in the gather) and of the query
+       partition (``fifo_last [3]`` in the output buffer) pass. The difference seen between them
+       is that every element of those two is a register written in ``always_ff``, while element 0
+       of ``tag_valid_q`` is driven by a continuous assignment and only elements 1 to 7 are
+       registers.
      - low (no design fault)
-     - No design change. ``make equiv-telesto_wau`` proves the placed top equal to its RTL with the
-       partitions compared at their pins, and the row stays open in the sign-off pending list as a
-       fault of the check. A proof of the gather checks the relation the check doubted: the write
-       bus names one bank at a time, and ``arr_valid_q`` follows the write valid and the aligned
-       valid of seven cycles before.
-     - ``make equiv-telesto_wau``, ``make formal`` (write arrival)
+     - ``tag_valid_q`` is declared packed (``logic [TAG_DELAY:0]``), a change of form only: the
+       elements are the same registers, synthesis writes the same netlist bit for bit, and the
+       layout is unchanged. With the recoded RTL the register check passes all 6 items (release
+       1.2 sign-off of the top), and its pending row is removed. ``partial_valid_q`` and
+       ``fifo_last`` stay unpacked, and so does the query partition's RTL. The specification's RTL
+       rules give the form.
+     - sign-off ``rtl`` of the top, ``make equiv-telesto_wau``, ``make formal`` (write arrival)
    * - DR-28
      - A scan chain whose slab held both column flops and station s2's flops turned from the column
        to channel c2 at the north edge, where the banks reach the outline. Global routing of the

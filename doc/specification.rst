@@ -67,6 +67,16 @@ Shared constants (operation codes, identities, level bases, ``NUM_CONTEXTS_DEFAU
 the package ``wau_pkg``. Clock gates, synchronizers and memories are reached only through their
 wrappers (``wau_clock_gate``, ``wau_sync``, ``wau_sram_sp``, ``wau_sram_2p``).
 
+RTL rules
+---------
+
+The sign-off register check pairs the netlist's flops with the RTL's bits by name. It pairs the
+elements of an unpacked array correctly when every element is a register written in
+``always_ff``, as in ``partial_valid_q`` and ``fifo_last``. It does not pair a one-bit unpacked
+array whose element 0 is a wire and whose other elements are registers: it reads such an array
+as a packed vector with its bits reversed. A delay line of that kind is therefore declared as a
+packed vector, as ``tag_valid_q`` in the gather is (Telesto-WAU design review, DR-27).
+
 A station (``wau_station``) registers both directions of the lanes that it carries, with a reset
 on the valid bits only. Station s0 carries the four request lanes to bank 0 and the four
 response lanes back (8 valid and 308 data bits). Station s2 carries the write bus and request

@@ -72,7 +72,9 @@ module wau_gather
   assign aligned_data[3] = ag_data_q[255:192];
 
   // write tags
-  logic               tag_valid_q [TAG_DELAY+1];
+  // Packed, so that a register check pairing flops with RTL bits by name reads element i as bit i
+  // (Telesto-WAU design review, DR-27); the elements are the same registers as before
+  logic [TAG_DELAY:0] tag_valid_q;
   logic [2:0]         tag_level_q [TAG_DELAY+1];
   logic [1:0]         tag_lane_q [TAG_DELAY+1];
 
