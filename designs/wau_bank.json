@@ -24,44 +24,19 @@
     "sync": false
   },
   "bench": {
-    "top": "wau_tb",
+    "top": "wau_bank_tb",
     "files": [
-      "rtl/common/wau_sram_2p.sv",
-      "rtl/query/wau_combine.sv",
-      "rtl/query/wau_contexts.sv",
-      "rtl/query/wau_frame_split.sv",
-      "rtl/query/wau_issue.sv",
-      "rtl/query/wau_outbuf.sv",
-      "rtl/query/wau_query.sv",
-      "rtl/top/telesto_wau.sv",
-      "rtl/top/wau_apb.sv",
-      "rtl/top/wau_gather.sv",
-      "rtl/top/wau_ingest.sv",
-      "rtl/top/wau_reset.sv",
-      "rtl/top/wau_station.sv",
-      "sim/fakeregfile_128x64.sv",
-      "tb/wau_tb.sv"
+      "tests/bank/wau_bank_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 5,
+    "data": [],
+    "seconds": 1,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=minmax",
-      "+test=random +seed=1",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=overflow",
-      "+test=ordering",
-      "+test=core_reset",
-      "+test=apb",
-      "+test=apb_reset",
-      "+test=reset_min"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1317,11 +1317,14 @@ measured workload figure is given under Context count. If a later change pushed 
 past 2.0, the bank's second macro pair could serve as a second read port, since level 0 and
 levels 1 to 5 sit in different pairs.
 
-The bank has a testbench of its own as well (``wau_bank_tb`` in ``tests/bank``), which drives the
-partition's ports directly. It keeps its own copy of the 512 words, meets reads with build writes
-in the same cycle and back to back so that the request queue fills, and checks every output in
-every cycle. The unit never sends a read beside a build write, so only this testbench reaches the
-queue's wait path.
+The bank has a testbench of its own (``wau_bank_tb`` in ``tests/bank``), which drives the
+partition's ports directly, keeps its own copy of the 512 words and checks every output in every
+cycle. It is the bank's sign-off bench. Its ``+test=workload`` run gives bank 0 the unit's workload
+run as it arrives at that bank's pins, with the build writes, the reads and masks of every frame
+and the other banks' traffic on the feedthrough lanes, cycle for cycle as in the unit, and it
+supplies the activity for the bank's power. Its random runs (``+seed=1`` to ``+seed=3``) meet
+reads with build writes in the same cycle and back to back so that the request queue fills. The
+unit never sends a read beside a build write, so only these runs reach the queue's wait path.
 
 Besides the testbenches, two short checks of our own run in CI. The scan shift simulation pushes a
 walking one and an alternating pattern through every chain of a placed netlist in the ``shift``

@@ -67,11 +67,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the floorplan, and scan_out is tied low in the RTL until then"
-
-# The bank's own bench drives reads beside build writes, which the unit never does, so the request
-# queue's wait path is reached only here.
-[[extra_bench]]
-top = "wau_bank_tb"
-files = ["tests/bank/wau_bank_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]

@@ -22,6 +22,32 @@ module wau_bank_tb;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam int ERRORS_MAX = 20;
 
+  // tree layout
+  localparam int LEVELS = 6;
+  localparam int LEVEL_BASE [LEVELS] = '{0, 256, 320, 336, 340, 341};
+
+  // unit workload, a 100-row sliding SUM over 4,096 rows
+  localparam int WORKLOAD_ROWS = 4096;
+  localparam int WORKLOAD_WIDTH = 100;
+
+  // build timing in the unit
+  localparam int LEAF_READY_CYCLES = 2;
+  localparam int GATHER_RETURN_CYCLES = 7;
+  localparam int FRAMES_AFTER_ROOT = 4;
+
+  // query partition, with latencies counted to bank 0's pins
+  localparam int SPLIT_CYCLES = 3;
+  localparam int ISSUE_CYCLES = 2;
+  localparam int RECORD_CYCLES = 2;
+  localparam int RELEASE_CYCLES = 5;
+  localparam int CONTEXTS = 12;
+  localparam int ISSUE_DEPTH = 8;
+  localparam int RECORD_DEPTH = 16;
+
+  // Banks 2 and 3 sit behind station s2, one cycle further away in each direction.
+  localparam int FAR_CYCLES = 2;
+  localparam int CALENDAR = 32;
+
   // clock and reset
   real period_ns = 0.889;
   real clk_high_ns;
@@ -114,7 +140,73 @@ module wau_bank_tb;
   int mask_seen [16];
   int errors = 0;
   int seed = 1;
+  string test_name = "random";
   longint unsigned random_state;
+
+  // Idle pins hold their values, as the unit's bus registers do, instead of random traffic.
+  bit quiet = 1'b0;
+
+  // workload pins by cycle, posted ahead by the unit's schedule
+  typedef struct {
+    longint       cycle;
+    logic [3:0]   wr_lanes;
+    logic [8:0]   wr_addr;
+    logic [255:0] wr_word;
+    logic [3:0]   rq_lanes;
+    logic [35:0]  rq_addr;
+    logic [15:0]  rq_mask;
+    logic [2:0]   ag_lanes;
+    logic [191:0] ag_data;
+    logic [2:0]   rs_lanes;
+    logic [191:0] rs_data;
+  } pins_t;
+
+  typedef struct {
+    logic [8:0] addr;
+    logic [3:0] mask;
+    int         frame;
+  } read_t;
+
+  pins_t calendar [CALENDAR];
+  longint last_posted;
+
+  // the tree as the four banks hold it
+  logic [63:0] workload_row [WORKLOAD_ROWS];
+  logic [255:0] tree_word [4][WORDS];
+
+  // build state
+  int leaf_next;
+  int parent_next [LEVELS];
+  longint arrival_cycle [CALENDAR];
+  int arrival_level [CALENDAR];
+  int arrival_group [CALENDAR];
+  longint rows_from;
+  longint root_cycle;
+
+  // query state
+  read_t pending [4][$];
+  read_t issue_queue [4][$];
+  longint record_due [4][$];
+  int record_count [4];
+  bit record_room [4];
+  bit room_one [4];
+  bit room_two [4];
+  longint release_due [$];
+  int contexts_busy;
+  bit context_free;
+  int frame_next;
+  longint frames_from;
+  longint last_dispatch;
+  int reads_left [WORKLOAD_ROWS];
+  longint last_response [WORKLOAD_ROWS];
+
+  // workload figures at the pins
+  int lane_writes [4];
+  int lane_reads [4];
+  longint first_write;
+  longint last_write;
+  longint first_read;
+  longint last_read;
 
   // utility tasks
 
@@ -222,7 +314,11 @@ module wau_bank_tb;
 
   // Cycles are counted at the rising edge, and `settled` counts edges since the local reset
   // register released. The data registers behind the clock gates load during reset and at
-  // the release edge, so they are held to their values only from the second edge on.
+  // the release edge, so they are held to their values only from the second edge on. After
+  // the release edge they hold what a reset of two or more edges leaves: the operation is
+  // reset to SUM and the read mask to 0, so the response register holds the SUM identity, and
+  // the aggregate register the SUM of the write word sampled two edges before the release,
+  // because the word register has no reset.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     settled <= rst_n ? settled + 1 : 0;
@@ -235,6 +331,13 @@ module wau_bank_tb;
 
   always @(negedge rst_n) settled <= 0;
 
+  // write words as sampled, and the cycle in which the reset last rose
+  logic [255:0] wr_sampled [4];
+  longint released_in;
+
+  always @(posedge clk) wr_sampled[cycle % 4] <= wr_data;
+  always @(posedge rst_n) released_in = cycle;
+
   // checks, in the middle of every cycle
 
   task automatic check_outputs();
@@ -246,7 +349,8 @@ module wau_bank_tb;
     ag_due = ag_cycle[slot] == cycle;
     rs_due = rs_cycle[slot] == cycle;
 
-    if (scan_out !== 4'd0) fail($sformatf("scan_out is %b", scan_out));
+    // scan_out is 0 in the RTL but comes from the last flop of each chain in the netlist, so it
+    // is not checked.
 
     // feedthroughs
     if (wr_valid_out !== wr_valid[3:1] || wr_addr_out !== wr_addr || wr_data_out !== wr_data)
@@ -267,6 +371,9 @@ module wau_bank_tb;
       fail($sformatf("aggregate %h, expected %h", ag_data[63:0], ag_value[slot]));
     end else if (!ag_due && settled >= 2 && ag_data[63:0] !== previous_ag) begin
       fail($sformatf("ag_data[63:0] moved from %h to %h without ag_valid", previous_ag, ag_data[63:0]));
+    end else if (settled == 1 && ag_data[63:0] !== reduce(OP_SUM, wr_sampled[(released_in - 2) % 4], 4'hF)) begin
+      fail($sformatf("ag_data[63:0] is %h after the reset, expected %h", ag_data[63:0],
+                     reduce(OP_SUM, wr_sampled[(released_in - 2) % 4], 4'hF)));
     end
 
     // own response lane
@@ -278,6 +385,8 @@ module wau_bank_tb;
         fail($sformatf("response %h, expected %h", rs_data[63:0], rs_value[slot]));
     end else if (!rs_due && settled >= 2 && rs_data[63:0] !== previous_rs) begin
       fail($sformatf("rs_data[63:0] moved from %h to %h without rs_valid", previous_rs, rs_data[63:0]));
+    end else if (settled == 1 && rs_data[63:0] !== IDENTITY_SUM) begin
+      fail($sformatf("rs_data[63:0] is %h after the reset, expected the SUM identity", rs_data[63:0]));
     end
 
     previous_ag = ag_data[63:0];
@@ -286,10 +395,10 @@ module wau_bank_tb;
 
   // stimulus
 
-  // Drives the pins for the current cycle and steps the reference: the write takes the
-  // SRAM port first, and otherwise the oldest waiting read is issued.
-  task automatic drive(input bit write, input int write_address, input logic [255:0] write_word,
-                       input bit read, input int read_address, input logic [3:0] read_mask);
+  // Steps the reference by one cycle of the own lane: the write takes the SRAM port first,
+  // and otherwise the oldest waiting read is issued.
+  task automatic reference(input bit write, input int write_address, input logic [255:0] write_word,
+                           input bit read, input int read_address, input logic [3:0] read_mask);
     int slot;
     logic [8:0] address;
     logic [3:0] mask;
@@ -299,24 +408,6 @@ module wau_bank_tb;
       $display("BENCH FAIL: stimulus, seed %0d", seed);
       $finish;
     end
-
-    wr_valid[0] = write;
-    wr_addr = write ? 9'(write_address) : 9'(random_range(0, WORDS - 1));
-    wr_data = write ? write_word : random_word();
-    rq_valid[0] = read;
-    rq_addr[8:0] = read ? 9'(read_address) : 9'(random_range(0, WORDS - 1));
-    rq_mask[3:0] = read ? read_mask : 4'(random_range(0, 15));
-
-    // the east lanes carry traffic of their own in every cycle
-    wr_valid[3:1] = 3'(random_range(0, 7));
-    rq_valid[3:1] = 3'(random_range(0, 7));
-    rq_addr[35:9] = 27'({random32(), random32()});
-    rq_mask[15:4] = 12'(random32());
-    ag_valid_in = 3'(random_range(0, 7));
-    ag_data_in = {random32(), random32(), random32(), random32(), random32(), random32()};
-    rs_valid_in = 3'(random_range(0, 7));
-    rs_data_in = {random32(), random32(), random32(), random32(), random32(), random32()};
-    scan_in = 4'(random32());
 
     if (read) begin
       waiting_addr.push_back(9'(read_address));
@@ -346,8 +437,51 @@ module wau_bank_tb;
     last_write_addr[0] = write ? write_address : -1;
   endtask
 
+  // Drives the pins for the current cycle, with random values on every idle input and random
+  // traffic on the east lanes.
+  task automatic drive_pins(input bit write, input int write_address, input logic [255:0] write_word,
+                            input bit read, input int read_address, input logic [3:0] read_mask);
+    wr_valid[0] = write;
+    wr_addr = write ? 9'(write_address) : 9'(random_range(0, WORDS - 1));
+    wr_data = write ? write_word : random_word();
+    rq_valid[0] = read;
+    rq_addr[8:0] = read ? 9'(read_address) : 9'(random_range(0, WORDS - 1));
+    rq_mask[3:0] = read ? read_mask : 4'(random_range(0, 15));
+
+    wr_valid[3:1] = 3'(random_range(0, 7));
+    rq_valid[3:1] = 3'(random_range(0, 7));
+    rq_addr[35:9] = 27'({random32(), random32()});
+    rq_mask[15:4] = 12'(random32());
+    ag_valid_in = 3'(random_range(0, 7));
+    ag_data_in = {random32(), random32(), random32(), random32(), random32(), random32()};
+    rs_valid_in = 3'(random_range(0, 7));
+    rs_data_in = {random32(), random32(), random32(), random32(), random32(), random32()};
+    scan_in = 4'(random32());
+  endtask
+
+  task automatic drive(input bit write, input int write_address, input logic [255:0] write_word,
+                       input bit read, input int read_address, input logic [3:0] read_mask);
+    drive_pins(write, write_address, write_word, read, read_address, read_mask);
+    reference(write, write_address, write_word, read, read_address, read_mask);
+  endtask
+
+  // Requests sampled while the local reset is low must be dropped.
+  task automatic dropped();
+    drive_pins(chance(50), random_range(0, WORDS - 1), random_word(), chance(50), random_range(0, WORDS - 1),
+               4'(random_range(0, 15)));
+    reference(1'b0, 0, '0, 1'b0, 0, 4'd0);
+  endtask
+
   task automatic idle();
-    drive(1'b0, 0, '0, 1'b0, 0, 4'd0);
+    if (quiet) begin
+      wr_valid = '0;
+      rq_valid = '0;
+      ag_valid_in = '0;
+      rs_valid_in = '0;
+      reference(1'b0, 0, '0, 1'b0, 0, 4'd0);
+    end else begin
+      drive(1'b0, 0, '0, 1'b0, 0, 4'd0);
+    end
   endtask
 
   // one cycle: check the outputs, then drive the next inputs
@@ -476,8 +610,9 @@ module wau_bank_tb;
   endtask
 
   // rst_n falls inside the current cycle, after its inputs were driven, and holds for `length`
-  // cycles. Every source of a bank's pins is reset with it, so the pins carry no valid from the
-  // next cycle on and until the second edge after the release.
+  // cycles. Requests keep coming up to the cycle in which it rises, and the bank must drop
+  // them all, since its valid registers are reset up to the release edge. The cycle after that
+  // is idle, as in the unit, whose sources of the pins leave reset with the bank.
   task automatic core_reset(input int length);
     #(period_ns * random_range(5, 40) / 100.0);
     rst_n = 1'b0;
@@ -494,7 +629,7 @@ module wau_bank_tb;
 
     repeat (length) begin
       step();
-      idle();
+      dropped();
     end
     #(period_ns * random_range(5, 40) / 100.0);
     rst_n = 1'b1;
@@ -514,37 +649,347 @@ module wau_bank_tb;
     core_reset(length);
   endtask
 
-  // run
+  // workload
 
-  initial begin
-    logic [1:0] ops [3];
+  // Rows are drawn as in the unit's cases: a tenth at the extremes, three tenths small and
+  // the rest over the whole range.
+  function automatic logic [63:0] workload_value();
+    int pick;
+    pick = random_range(0, 9);
+    if (pick == 0) begin
+      case (random_range(0, 4))
+        0: return 64'h0;
+        1: return 64'h1;
+        2: return 64'hFFFF_FFFF_FFFF_FFFF;
+        3: return IDENTITY_MIN;
+        default: return IDENTITY_MAX;
+      endcase
+    end
+    if (pick < 4) return 64'(longint'(random_range(-1000, 1000)));
+    return {random32(), random32()};
+  endfunction
 
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
-    for (int i = 0; i < 4; i++) void'(random32());
-    $display("bank bench, seed %0d, clk %0.3f ns", seed, period_ns);
+  function automatic logic [3:0] lane_mask(input int low, input int high);
+    logic [3:0] mask;
+    for (int lane = 0; lane < 4; lane++) mask[lane] = lane >= low && lane <= high;
+    return mask;
+  endfunction
 
-    foreach (known[i]) known[i] = 1'b0;
-    for (int slot = 0; slot < SCHEDULE; slot++) begin
-      ag_cycle[slot] = -1;
-      rs_cycle[slot] = -1;
+  // the calendar entry of a cycle, emptied on its first use
+  function automatic int calendar_slot(input longint when);
+    int slot;
+    slot = int'(when % CALENDAR);
+    if (calendar[slot].cycle != when) begin
+      calendar[slot].cycle = when;
+      calendar[slot].wr_lanes = '0;
+      calendar[slot].rq_lanes = '0;
+      calendar[slot].ag_lanes = '0;
+      calendar[slot].rs_lanes = '0;
+    end
+    if (when > last_posted) last_posted = when;
+    return slot;
+  endfunction
+
+  // A write on the bus at bank 0's pins, and the aggregate that passes back if it is for a bank
+  // further east.
+  task automatic post_write(input longint when, input int lane, input int address, input logic [255:0] word);
+    int slot;
+    slot = calendar_slot(when);
+    calendar[slot].wr_lanes[lane] = 1'b1;
+    calendar[slot].wr_addr = 9'(address);
+    calendar[slot].wr_word = word;
+    if (lane > 0) begin
+      slot = calendar_slot(when + AGGREGATE_CYCLES + (lane >= 2 ? FAR_CYCLES : 0));
+      calendar[slot].ag_lanes[lane - 1] = 1'b1;
+      calendar[slot].ag_data[64 * (lane - 1) +: 64] = reduce(op_now, word, 4'hF);
+    end
+  endtask
+
+  // A read at bank 0's pins, and the response that passes back if it is for a bank further east.
+  task automatic post_read(input longint when, input int lane, input read_t read);
+    int slot;
+    slot = calendar_slot(when);
+    calendar[slot].rq_lanes[lane] = 1'b1;
+    calendar[slot].rq_addr[9 * lane +: 9] = read.addr;
+    calendar[slot].rq_mask[4 * lane +: 4] = read.mask;
+    if (lane > 0) begin
+      slot = calendar_slot(when + RESPONSE_CYCLES + (lane >= 2 ? FAR_CYCLES : 0));
+      calendar[slot].rs_lanes[lane - 1] = 1'b1;
+      calendar[slot].rs_data[64 * (lane - 1) +: 64] = reduce(op_now, tree_word[lane][read.addr], read.mask);
+    end
+  endtask
+
+  // The gather takes a word in this cycle. It is on bank 0's pins in the next one, and its
+  // aggregate reaches the gather 7 cycles later. A parent holds the aggregates of its four
+  // children, child j from bank j.
+  task automatic take_word(input int level, input int group);
+    logic [255:0] word;
+    int lane;
+    int address;
+    int slot;
+
+    lane = group % 4;
+    address = LEVEL_BASE[level] + group / 4;
+    for (int child = 0; child < 4; child++) begin
+      if (level == 0) word[64 * child +: 64] = workload_row[4 * group + child];
+      else word[64 * child +: 64] = reduce(op_now, tree_word[child][LEVEL_BASE[level - 1] + group], 4'hF);
+    end
+    tree_word[lane][address] = word;
+    post_write(cycle + 1, lane, address, word);
+
+    slot = int'((cycle + 1 + GATHER_RETURN_CYCLES) % CALENDAR);
+    arrival_cycle[slot] = cycle + 1 + GATHER_RETURN_CYCLES;
+    arrival_level[slot] = level;
+    arrival_group[slot] = group;
+
+    if (level == LEVELS - 1) begin
+      root_cycle = cycle;
+      frames_from = cycle + FRAMES_AFTER_ROOT + SPLIT_CYCLES;
+    end
+  endtask
+
+  // One cycle of the build. The aggregate of a lane-3 child completes its parent, which takes
+  // the bus ahead of the next leaf. A leaf is ready 2 cycles after its last row was taken.
+  task automatic build_cycle();
+    int slot;
+    int level;
+    int last_row;
+
+    slot = int'(cycle % CALENDAR);
+    level = arrival_level[slot];
+    if (arrival_cycle[slot] == cycle && level < LEVELS - 1 && arrival_group[slot] % 4 == 3) begin
+      take_word(level + 1, parent_next[level + 1]);
+      parent_next[level + 1]++;
+    end else if (leaf_next < WORKLOAD_ROWS / 4) begin
+      last_row = 4 * leaf_next + 3;
+      if (cycle >= rows_from + last_row + LEAF_READY_CYCLES) begin
+        take_word(0, leaf_next);
+        leaf_next++;
+      end
+    end
+  endtask
+
+  task automatic queue_read(input int level, input int group, input logic [3:0] mask, input int frame);
+    read_t read;
+    read.addr = 9'(LEVEL_BASE[level] + group / 4);
+    read.mask = mask;
+    read.frame = frame;
+    pending[group % 4].push_back(read);
+  endtask
+
+  // The masked group reads of a frame, level by level and the left group first. A group that
+  // the frame covers whole is taken as a lane of its parent, except the root.
+  task automatic split_frame(input int frame);
+    int first;
+    int left;
+    int right;
+    int count;
+
+    first = frame >= WORKLOAD_WIDTH - 1 ? frame - WORKLOAD_WIDTH + 1 : 0;
+    count = 0;
+    for (int level = 0; level < LEVELS; level++) begin
+      left = (first + (1 << (2 * level)) - 1) >> (2 * level);
+      right = ((frame + 1) >> (2 * level)) - 1;
+      if (left <= right) begin
+        if (left / 4 == right / 4) begin
+          if (left % 4 != 0 || right % 4 != 3 || level == LEVELS - 1) begin
+            queue_read(level, left / 4, lane_mask(left % 4, right % 4), frame);
+            count++;
+          end
+        end else begin
+          if (left % 4 != 0) begin
+            queue_read(level, left / 4, lane_mask(left % 4, 3), frame);
+            count++;
+          end
+          if (right % 4 != 3) begin
+            queue_read(level, right / 4, lane_mask(0, right % 4), frame);
+            count++;
+          end
+        end
+      end
+    end
+    reads_left[frame] = count;
+    last_response[frame] = 0;
+  endtask
+
+  // One cycle of the query partition's split and issue, as far as it shapes the reads at the
+  // banks. A frame enters the pending stage in the cycle in which the frame before it hands
+  // on its last reads, if a context is free. Each bank's issue queue takes up to two pending
+  // reads a cycle and sends one, and a context is freed 5 cycles after its last response
+  // passes bank 0. The room flags follow the issue queue's own rule, which counts a read
+  // about to leave as gone.
+  task automatic query_cycle();
+    bit handed_on;
+    bit dispatch;
+    bit issue;
+    bit returned;
+    int take;
+    read_t read;
+    longint pin;
+    longint response;
+
+    handed_on = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!(pending[bank].size() == 0 || (pending[bank].size() == 1 && room_one[bank])
+            || (pending[bank].size() <= 2 && room_two[bank])))
+        handed_on = 1'b0;
+    end
+    dispatch = frame_next < WORKLOAD_ROWS && cycle >= frames_from + frame_next && cycle > last_dispatch
+               && handed_on && context_free;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      take = int'(pending[bank].size() >= 1 && room_one[bank]) + int'(pending[bank].size() >= 2 && room_two[bank]);
+      repeat (take) issue_queue[bank].push_back(pending[bank].pop_front());
     end
 
-    // power-up reset
-    #0.05;
-    rst_n = 1'b0;
-    repeat (POWER_UP_CYCLES) begin
-      step();
-      idle();
+    for (int i = release_due.size() - 1; i >= 0; i--) begin
+      if (release_due[i] == cycle) begin
+        release_due.delete(i);
+        contexts_busy--;
+      end
     end
-    rst_n = 1'b1;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      returned = record_due[bank].size() > 0 && record_due[bank][0] == cycle;
+      if (returned) void'(record_due[bank].pop_front());
+      issue = issue_queue[bank].size() > 0 && record_room[bank];
+      if (issue) begin
+        read = issue_queue[bank].pop_front();
+        pin = cycle + ISSUE_CYCLES;
+        response = pin + RESPONSE_CYCLES + (bank >= 2 ? FAR_CYCLES : 0);
+        post_read(pin, bank, read);
+        record_due[bank].push_back(response + RECORD_CYCLES);
+        reads_left[read.frame]--;
+        if (response > last_response[read.frame]) last_response[read.frame] = response;
+        if (reads_left[read.frame] == 0) release_due.push_back(last_response[read.frame] + RELEASE_CYCLES);
+      end
+      record_count[bank] = record_count[bank] + int'(issue) - int'(returned);
+      record_room[bank] = record_count[bank] <= RECORD_DEPTH - 1;
+      room_one[bank] = issue_queue[bank].size() <= ISSUE_DEPTH - 1 || record_room[bank];
+      room_two[bank] = issue_queue[bank].size() <= ISSUE_DEPTH - 2
+                       || (issue_queue[bank].size() <= ISSUE_DEPTH - 1 && issue_queue[bank].size() != 0
+                           && record_room[bank]);
+    end
+
+    if (dispatch) begin
+      split_frame(frame_next);
+      contexts_busy++;
+      last_dispatch = cycle;
+      frame_next++;
+    end
+    context_free = contexts_busy < CONTEXTS;
+  endtask
+
+  function automatic bit query_busy();
+    if (frame_next < WORKLOAD_ROWS) return 1'b1;
+    for (int bank = 0; bank < 4; bank++)
+      if (pending[bank].size() > 0 || issue_queue[bank].size() > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Drives the pins of this cycle from the calendar. The data of a lane changes only with its
+  // valid, because every source of these pins in the unit is a register loaded with its valid.
+  task automatic present();
+    pins_t pins;
+
+    pins = calendar[int'(cycle % CALENDAR)];
+    if (pins.cycle != cycle) begin
+      pins.wr_lanes = '0;
+      pins.rq_lanes = '0;
+      pins.ag_lanes = '0;
+      pins.rs_lanes = '0;
+    end
+
+    wr_valid = pins.wr_lanes;
+    if (pins.wr_lanes != '0) begin
+      wr_addr = pins.wr_addr;
+      wr_data = pins.wr_word;
+      if (first_write < 0) first_write = cycle;
+      last_write = cycle;
+    end
+    rq_valid = pins.rq_lanes;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_writes[lane] += int'(pins.wr_lanes[lane]);
+      lane_reads[lane] += int'(pins.rq_lanes[lane]);
+      if (pins.rq_lanes[lane]) begin
+        rq_addr[9 * lane +: 9] = pins.rq_addr[9 * lane +: 9];
+        rq_mask[4 * lane +: 4] = pins.rq_mask[4 * lane +: 4];
+      end
+    end
+    if (pins.rq_lanes != '0) begin
+      if (first_read < 0) first_read = cycle;
+      last_read = cycle;
+    end
+    ag_valid_in = pins.ag_lanes;
+    rs_valid_in = pins.rs_lanes;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (pins.ag_lanes[lane]) ag_data_in[64 * lane +: 64] = pins.ag_data[64 * lane +: 64];
+      if (pins.rs_lanes[lane]) rs_data_in[64 * lane +: 64] = pins.rs_data[64 * lane +: 64];
+    end
+    scan_in = '0;
+
+    reference(pins.wr_lanes[0], int'(wr_addr), wr_data, pins.rq_lanes[0], int'(rq_addr[8:0]), rq_mask[3:0]);
+  endtask
+
+  // Bank 0 in the unit's workload: the build's writes at the unit's rate, then every read of
+  // the 4,096 frames, with the other banks' traffic on the feedthrough lanes.
+  task automatic workload();
+    foreach (workload_row[i]) workload_row[i] = workload_value();
+    for (int slot = 0; slot < CALENDAR; slot++) begin
+      calendar[slot].cycle = -1;
+      arrival_cycle[slot] = -1;
+    end
+    for (int level = 0; level < LEVELS; level++) parent_next[level] = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      pending[bank].delete();
+      issue_queue[bank].delete();
+      record_due[bank].delete();
+      record_count[bank] = 0;
+      record_room[bank] = 1'b1;
+      room_one[bank] = 1'b1;
+      room_two[bank] = 1'b1;
+      lane_writes[bank] = 0;
+      lane_reads[bank] = 0;
+    end
+    release_due.delete();
+    last_posted = -1;
+    leaf_next = 0;
+    root_cycle = -1;
+    frames_from = 0;
+    contexts_busy = 0;
+    context_free = 1'b1;
+    frame_next = 0;
+    last_dispatch = -1;
+    first_write = -1;
+    last_write = -1;
+    first_read = -1;
+    last_read = -1;
+
     step();
+    rows_from = cycle;
+    do begin
+      if (root_cycle < 0) build_cycle();
+      else query_cycle();
+      present();
+      step();
+    end while (root_cycle < 0 || query_busy() || cycle <= last_posted);
     idle();
+    settle();
+
+    if (reads_checked != lane_reads[0])
+      fail($sformatf("%0d of %0d own reads answered", reads_checked, lane_reads[0]));
+    $display("workload: writes %0d %0d %0d %0d in cycles %0d to %0d, reads %0d %0d %0d %0d in cycles %0d to %0d",
+             lane_writes[0], lane_writes[1], lane_writes[2], lane_writes[3], first_write, last_write,
+             lane_reads[0], lane_reads[1], lane_reads[2], lane_reads[3], first_read, last_read);
+  endtask
+
+  // Random traffic with each operation in turn, in an order that the seed picks.
+  task automatic random_run();
+    logic [1:0] ops [3];
 
     fill();
     traffic(300, 50, 60);
 
-    // each operation in turn, in an order that the seed picks
     ops = '{OP_SUM, OP_MIN, OP_MAX};
     for (int i = 0; i < seed % 3; i++) ops = '{ops[1], ops[2], ops[0]};
     foreach (ops[k]) begin
@@ -568,6 +1013,40 @@ module wau_bank_tb;
     if (queue_full_cycles == 0) fail("the read queue never filled");
     foreach (mask_seen[m])
       if (mask_seen[m] == 0) fail($sformatf("mask %b was never read", 4'(m)));
+  endtask
+
+  // run
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    random_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+    for (int i = 0; i < 4; i++) void'(random32());
+    $display("bank bench, test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+
+    foreach (known[i]) known[i] = 1'b0;
+    for (int slot = 0; slot < SCHEDULE; slot++) begin
+      ag_cycle[slot] = -1;
+      rs_cycle[slot] = -1;
+    end
+    quiet = test_name == "workload";
+
+    // power-up reset
+    #0.05;
+    rst_n = 1'b0;
+    repeat (POWER_UP_CYCLES) begin
+      step();
+      idle();
+    end
+    rst_n = 1'b1;
+    step();
+    idle();
+
+    case (test_name)
+      "workload": workload();
+      "random": random_run();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
     $display("bank bench: %0d writes, %0d reads (%0d with data checked), queue full in %0d cycles, %0d cycles",
              writes, reads, reads_checked, queue_full_cycles, cycle);
