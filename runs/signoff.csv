@@ -16,9 +16,6 @@ telesto_wau,setup_slack_ns,0.031915
 telesto_wau,synth_cells,9114
 telesto_wau,timed_endpoints,17552
 telesto_wau,wire_length_um,193444
-wau_bank,bench_round_trip_cycles,9
-wau_bank,bench_workload_cycles,7779
-wau_bank,bench_workload_results,4096
 wau_bank,cell_area_um2,917.009
 wau_bank,core_area_um2,6253.42
 wau_bank,die_area_um2,12789
@@ -27,7 +24,7 @@ wau_bank,exceptions,18
 wau_bank,hold_slack_ns,0.010107
 wau_bank,max_delays_ns,2.1778
 wau_bank,period_ns,0.889
-wau_bank,power_mw,30.6113
+wau_bank,power_mw,30.6715
 wau_bank,setup_slack_ns,0.024344
 wau_bank,synth_cells,5140
 wau_bank,timed_endpoints,5722
