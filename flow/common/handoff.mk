@@ -25,7 +25,7 @@ HANDOFF_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(
   $(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)))
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
   $(addprefix $(call flow_results,$(level))/6_final.,odb sdc spef) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) $(HANDOFF_PARTITION_VIEWS) \
+  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(level).$(mode).sdc)) $(HANDOFF_PARTITION_VIEWS) \
   $(wildcard flow/common/*geometry.tcl) signoff/telesto_wau.toml
 
 # $(1) log, the rest the command; the log's end is shown when the session fails
@@ -63,7 +63,7 @@ endef
 # Stand-alone SDC of a level, mode and corner
 define handoff_sdc
 	$(call handoff_run,$(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
-	  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(call handoff_odb,$(1)) \
+	  HANDOFF_SDC=$(CONSTRAINTS_DIR)/$(1).$(2).sdc HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(call handoff_odb,$(1)) \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
 	  HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_TIMER) flow/common/handoff_sdc.tcl)
 
@@ -73,6 +73,7 @@ endef
 
 handoff: $(addprefix final-,$(HANDOFF_LEVELS))
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-handoff
 
 handoff-views:
 	rm -rf $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
@@ -110,7 +111,7 @@ handoff_slack = SLACK_TOP=$(1) SLACK_NETLIST=$(HANDOFF)/$(1)/$(1).v SLACK_SPEF=$
   $(HANDOFF_TIMER) scripts/handoff_slack.tcl > $(6).log 2>&1 || { tail -5 $(6).log; status=1; }
 
 # $(1) level, $(2) mode, $(3) corner, $(4) written SDC, $(5) name of the case
-handoff_compare = $(call handoff_slack,$(1),$(2),$(3),constraints/$(1).$(2).sdc,original,$(HANDOFF_SLACK)/$(5).original); \
+handoff_compare = $(call handoff_slack,$(1),$(2),$(3),$(CONSTRAINTS_DIR)/$(1).$(2).sdc,original,$(HANDOFF_SLACK)/$(5).original); \
   $(call handoff_slack,$(1),$(2),$(3),$(4),written,$(HANDOFF_SLACK)/$(5).written); \
   $(PYTHON) scripts/check_handoff_sdc.py --label "$(1) $(2) $(3)" --original $(HANDOFF_SLACK)/$(5).original \
     --written $(HANDOFF_SLACK)/$(5).written --sdc $(4) || status=1;

@@ -1,6 +1,8 @@
 # Measurements of the targets that the sign-off command does not take, and flat timing
 
 MEASURE ?= $(BUILD)/measure
+# Constraints of every level; an ECO measures with its own patched copy
+CONSTRAINTS_DIR ?= constraints
 LEVELS := $(PARTITIONS) telesto_wau
 CORNER_TAG_slow := SS
 CORNER_TAG_typical := TT
@@ -40,7 +42,7 @@ $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 	$(PYTHON) scripts/measure_slvt.py --level $* --def $(call level_def,$*)
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
-query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=constraints/telesto_wau.func.sdc \
+query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
   LEGS_LEFS="$(call level_lefs,telesto_wau)" LEGS_LIBS="$(call level_libs,telesto_wau,slow)" \
   LEGS_SPEF=$(if $(wildcard $(BUILD)/telesto_wau/final.def),$(wildcard $(SPEF_telesto_wau))) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -114,7 +116,7 @@ FLAT_CORNERS := slow fast
 FLAT_NETLIST_STAGE ?= final
 FLAT_NETLISTS = $(foreach level,telesto_wau $(PARTITIONS),$(BUILD)/$(level)/$(FLAT_NETLIST_STAGE).v)
 
-flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/telesto_wau.$(2).sdc \
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CONSTRAINTS_DIR)/telesto_wau.$(2).sdc \
   FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TRIAL=$(FLAT_TRIAL) \
   FLAT_LIBS="$(call cell_libs,$(CORNER_TAG_$(1))) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib" \
   FLAT_SPEF_telesto_wau=$(SPEF_telesto_wau) FLAT_SPEF_wau_bank=$(SPEF_wau_bank) FLAT_SPEF_wau_query=$(SPEF_wau_query) \
