@@ -351,8 +351,8 @@ high.
    * - 0x010
      - ID
      - read only
-     - 0x5741_5501
-     - identification
+     - 0x5741_5502
+     - identification and revision
    * - other
      -
      -
@@ -402,6 +402,10 @@ STATUS
    * - 2
      - TLAST error
      - sticky, set by a frame TLAST other than on frame N-1 or a missing one on frame N-1
+   * - 3
+     - result stall
+     - sticky, set by every ``clk`` cycle in which ``m_result_tvalid`` is high and
+       ``m_result_tready`` is low, from release 1.3
    * - 8
      - query phase active
      - read only, high from the completed build to the end of the query phase
@@ -414,7 +418,12 @@ STATUS
      - read as 0, ignored on write
 
 Writing 1 to bit 0 clears bit 0. Writing 1 to bit 1 or to bit 2 clears both bits 1 and 2, since
-the query partition has a single clear for its error bits. Writing 0 leaves a bit unchanged.
+the query partition has a single clear for its error bits. Writing 1 to bit 3 clears bit 3 alone.
+Writing 0 leaves a bit unchanged.
+
+Bit 3 tells software that a result has waited at the port for at least one cycle since reset or
+the last clear. A system that keeps ``m_result_tready`` high never sees it set. Releases before
+1.3 read it as 0.
 
 ROWS and ROUND_TRIP
 -------------------
@@ -425,6 +434,13 @@ load of the query partition's request register to the load of its response regis
 trip is counted on 8-bit stamps modulo 256, which is exact because no read comes near 256
 cycles. Any write to ROUND_TRIP clears it, whatever the data. Other bits of both read
 as 0.
+
+ID
+--
+
+ID reads 0x5741_5502 from release 1.3 and 0x5741_5501 in earlier releases. The upper three bytes
+spell "WAU" in ASCII and the low byte is the revision, which release 1.3 raised to 2 with STATUS
+bit 3.
 
 Partition ports
 ===============
@@ -666,7 +682,8 @@ Where requests meet
      - takes effect at the next partition's first row, and reads back the written value at once
    * - CTRL written with op = 3
      - ``apb_pslverr`` high, CTRL unchanged
-   * - an error is raised in the ``clk`` cycle in which its STATUS bit is cleared
+   * - an error or a result stall is raised in the ``clk`` cycle in which its STATUS bit is
+       cleared
      - the bit stays set
    * - a round trip completes in the ``clk`` cycle in which ROUND_TRIP is cleared
      - it may or may not be counted

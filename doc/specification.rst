@@ -1254,6 +1254,16 @@ model of the write bus schedule given in the Telesto-WAU interface under Build t
 the rows that the unit takes, so the rise is checked to the cycle with gaps, row overflow and
 resets as well. Between transfers the APB master drives random address, data and direction.
 
+For release 1.3 the testbench is patched along with the RTL. The patched testbench follows STATUS
+bit 3 from the result port in every ``clk`` cycle and compares it in every STATUS read. Runs
+``errors``, ``core_reset``, ``apb`` and ``apb_reset`` set it with a single stalled cycle.
+``errors`` shows that the clears of bits 0 to 2 and writes to other registers leave it, ``apb``
+that its own clear takes it alone and that ``presetn`` leaves it, ``apb_reset`` that it holds
+through the ``presetn`` sweep and is 0 after the ``rst_n`` sweep, and ``core_reset`` that it reads
+0 in the first access after ``rst_n``. The ``workload`` run never stalls the stream and ends with
+the bit at 0. Runs ``errors``, ``core_reset``, ``apb``, ``apb_reset`` and ``reset_min`` read the
+new ID.
+
 Runs with ``+verilator+rand+reset+2`` start the simulator with every register and memory at a
 random two-state value, drawn from the simulator's seed (``+verilator+seed+1`` in the sign-off
 bench check). The testbench judges the APB outputs only from the first ``presetn`` on, since the
