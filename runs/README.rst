@@ -317,3 +317,36 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,128
      - 4132f6a
      - release-1.1
+   * - 2026-12-23
+     - wau_bank
+     - release 1.2, SIGNOFF PASS, release run PASS
+     - +24.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,582
+     - ec1b3a6
+     - release-1.2
+   * - 2026-12-23
+     - wau_query
+     - release 1.2, SIGNOFF PASS, release run PASS
+     - +8.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,536
+     - ec1b3a6
+     - release-1.2
+   * - 2026-12-23
+     - telesto_wau
+     - release 1.2, SIGNOFF PASS, release run PASS
+     - +31.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 62,128
+     - ec1b3a6
+     - release-1.2

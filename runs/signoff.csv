@@ -16,6 +16,23 @@ telesto_wau,setup_slack_ns,0.031915
 telesto_wau,synth_cells,9114
 telesto_wau,timed_endpoints,17552
 telesto_wau,wire_length_um,193444
+telesto_wau_eco,bench_round_trip_cycles,9
+telesto_wau_eco,bench_workload_cycles,7779
+telesto_wau_eco,bench_workload_results,4096
+telesto_wau_eco,cell_area_um2,2507.32
+telesto_wau_eco,core_area_um2,84575.1
+telesto_wau_eco,cycles_per_result,1.89917
+telesto_wau_eco,die_area_um2,84640
+telesto_wau_eco,excepted_endpoints,556
+telesto_wau_eco,exceptions,18
+telesto_wau_eco,hold_slack_ns,0.011647
+telesto_wau_eco,max_delays_ns,10.889
+telesto_wau_eco,period_ns,0.889
+telesto_wau_eco,power_mw,149.292
+telesto_wau_eco,setup_slack_ns,0.029635
+telesto_wau_eco,synth_cells,9102
+telesto_wau_eco,timed_endpoints,17560
+telesto_wau_eco,wire_length_um,193793
 wau_bank,cell_area_um2,917.009
 wau_bank,core_area_um2,6253.42
 wau_bank,die_area_um2,12789
