@@ -56,6 +56,7 @@ Own checks on the ECO (``make eco-checks``): scan shift 37 of 37 chains, four-st
 with a partition 1.07% / 1.41%), query legs and flat timing in both modes at both corners all pass.
 ``make eco-handoff`` wrote the ECO's views and its hand-off check passed.
 
-Not rerun: no stage of the base flow before routing, and neither partition. Not done: the
-clean-checkout run of ``make signoff`` with the ECO, the tag v1.3, and the README's release 1.3.
+Not rerun: no stage of the base flow before routing, and neither partition. Not done in this
+run: the clean-checkout run of ``make signoff`` with the ECO, the tag v1.3, and the README's
+release 1.3; they followed at commit 9e713b3 (record ``runs/2026-12-24-release-1.3.rst``).
 The testbench does not check that a stall wins over a clearing write in the same cycle.

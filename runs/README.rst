@@ -350,3 +350,47 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,128
      - ec1b3a6
      - release-1.2
+   * - 2026-12-24
+     - wau_bank
+     - release 1.3, SIGNOFF PASS, release run PASS
+     - +24.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,582
+     - 9e713b3
+     - release-1.3
+   * - 2026-12-24
+     - wau_query
+     - release 1.3, SIGNOFF PASS, release run PASS
+     - +8.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,536
+     - 9e713b3
+     - release-1.3
+   * - 2026-12-24
+     - telesto_wau
+     - release 1.3 start (release 1.2 top), SIGNOFF PASS, release run PASS
+     - +31.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 62,128
+     - 9e713b3
+     - release-1.3
+   * - 2026-12-24
+     - telesto_wau
+     - release 1.3, ECO 1, SIGNOFF PASS, release run PASS
+     - +29.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 62,131
+     - 9e713b3
+     - release-1.3
