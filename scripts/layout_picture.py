@@ -46,6 +46,11 @@ MARK_CLEARANCE = 1.0
 MARK_TICK = 1.2
 MARK_GAP = 1.2
 
+# Cells named by --highlight: colour, and the half size of the square frame drawn round each, in um,
+# so that a handful of cells shows at the scale of the whole unit
+HIGHLIGHT = 0x000000
+HIGHLIGHT_FRAME = 2.5
+
 # A partition this far from its region in the floorplan numbers means the two come from different runs
 PLACEMENT_TOLERANCE = 1.0
 
@@ -171,10 +176,12 @@ def read_regions(path):
     return boxes, names
 
 
-def classify(components, macros, scale):
-    """Partitions as (name, box) and the top's own cells as boxes by group, all in um."""
+def classify(components, macros, scale, highlight=None):
+    """Partitions as (name, box), the top's own cells as boxes by group, and the boxes of the cells
+    that the pattern highlight matches, all in um."""
     partitions = []
     cells = {name: [] for name, _, _ in GROUPS}
+    marked = []
     patterns = [(name, re.compile(pattern)) for name, pattern, _ in GROUPS]
     missing = set()
     for name, master, x, y, orient in components:
@@ -188,11 +195,14 @@ def classify(components, macros, scale):
         if kind.startswith("BLOCK"):
             partitions.append((name, bounds))
         elif not kind.startswith(PHYSICAL_CLASSES):
+            if highlight is not None and highlight.search(name):
+                marked.append(bounds)
+                continue
             group = next(group for group, pattern in patterns if pattern.match(name))
             cells[group].append(bounds)
     if missing:
         fail(f"no LEF for {len(missing)} masters, for example {sorted(missing)[0]}")
-    return partitions, cells
+    return partitions, cells, marked
 
 
 # Drawing
@@ -329,12 +339,17 @@ def main():
     parser.add_argument("--height", type=int, default=0, help="pixels, from the picture's proportions if 0")
     parser.add_argument("--no-routing", action="store_true")
     parser.add_argument("--no-regions", action="store_true")
+    parser.add_argument("--highlight", help="regular expression of instance names to draw framed, on top")
+    parser.add_argument("--highlight-label", default="highlighted cells", help="legend entry of --highlight")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
     units, die, components = read_def(args.def_file)
     outline = tuple(value / units for value in die)
-    partitions, cells = classify(components, macros, 1.0 / units)
+    highlight = re.compile(args.highlight) if args.highlight else None
+    partitions, cells, marked = classify(components, macros, 1.0 / units, highlight)
+    if highlight is not None and not marked:
+        fail(f"no cell of {args.def_file} matches --highlight {args.highlight}")
     regions, region_names = ({}, []) if args.no_regions else read_regions(args.geometry)
     for name, bounds in partitions:
         expected = regions.get(name)
@@ -353,6 +368,8 @@ def main():
     mark_shapes = scene.layer(REGION_MARK)
     halo_shapes = scene.layer(BACKGROUND)
     region_text_shapes = scene.layer(REGION_TEXT)
+    marked_shapes = scene.layer(HIGHLIGHT)
+    marked_frame_shapes = scene.layer(HIGHLIGHT, filled=False, width=2)
     text_shapes = scene.layer(TEXT)
 
     for _, bounds in partitions:
@@ -363,6 +380,11 @@ def main():
     for name, boxes in cells.items():
         for bounds in boxes:
             group_shapes[name].insert(box(*bounds))
+    for left, bottom, right, top in marked:
+        marked_shapes.insert(box(left, bottom, right, top))
+        x, y = (left + right) / 2, (bottom + top) / 2
+        marked_frame_shapes.insert(box(x - HIGHLIGHT_FRAME, y - HIGHLIGHT_FRAME,
+                                       x + HIGHLIGHT_FRAME, y + HIGHLIGHT_FRAME))
     outline_shapes.insert(box(*outline))
     draw_partition_names(partitions, halo_shapes, text_shapes)
     lowest = draw_region_marks(regions, region_names, outline, mark_shapes, region_text_shapes)
@@ -370,6 +392,8 @@ def main():
     entries = [(name, group_shapes[name]) for name, _, _ in GROUPS if cells[name]]
     if not routing_shapes.is_empty():
         entries.append(("top routing", routing_shapes))
+    if marked:
+        entries.append((f"{args.highlight_label}, framed", marked_shapes))
     draw_legend(entries, outline[0], outline[2], lowest, text_shapes)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
@@ -377,6 +401,8 @@ def main():
     print(f"{args.out}: {width} x {height} pixels from {args.def_file}")
     for name, _, _ in GROUPS:
         print(f"  {name}: {len(cells[name])} cells")
+    if highlight is not None:
+        print(f"  {args.highlight_label}: {len(marked)} cells")
     print(f"  partitions: {' '.join(sorted(name for name, _ in partitions))}")
 
 
