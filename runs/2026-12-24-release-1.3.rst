@@ -105,9 +105,11 @@ ECO 1 in this run, from its whole sign-off (excerpt of the report)::
 
 These figures equal those of the working-tree run at commit 8b8d7be in
 ``runs/2026-12-23-eco-1.rst``, except the workload power, which is 149.53 mW here against the
-149.29 mW recorded then, when the bank's power still came from release 1.1's bench;
-``runs/signoff.csv`` keeps the earlier 149.29 mW for the ECO, and the record check of this run
-passed against it (within its 2%).
+149.29 mW recorded then, when the bank's power still came from release 1.1's bench. The record
+check of this run passed against that row (within its 2%). A further whole sign-off of the ECO in
+the same checkout with ``--record`` (SIGNOFF PASS, 29 checks, the record check not applicable in a
+recording run) wrote the ECO's rows of ``runs/signoff.csv`` again, and only the power changed, to
+149.533 mW.
 
 Own checks in the same run, on the base levels and again on the ECO's top:
 

@@ -28,7 +28,7 @@ telesto_wau_eco,exceptions,18
 telesto_wau_eco,hold_slack_ns,0.011647
 telesto_wau_eco,max_delays_ns,10.889
 telesto_wau_eco,period_ns,0.889
-telesto_wau_eco,power_mw,149.292
+telesto_wau_eco,power_mw,149.533
 telesto_wau_eco,setup_slack_ns,0.029635
 telesto_wau_eco,synth_cells,9102
 telesto_wau_eco,timed_endpoints,17560
