@@ -120,6 +120,7 @@ module telesto_wau
     .build_active         (build_active),
     .query_active         (query_active),
     .rows                 (ctl_rows),
+    .result_stall         (m_result_tvalid & ~m_result_tready),
     .ctl_clear_errors     (ctl_clear_errors),
     .ctl_clear_round_trip (ctl_clear_round_trip),
     .ctl_range_error      (ctl_range_error),

@@ -4,11 +4,13 @@ FORMAL_DIR := $(BUILD)/formal
 SBY ?= sby
 
 # SymbiYosys file of each proof, and its tasks that must fail
-FORMAL_PROOFS := issue gather arrival
+FORMAL_PROOFS := issue gather arrival apb
 FORMAL_SBY_issue := record_bound
 FORMAL_SBY_gather := lane_shadow
 FORMAL_SBY_arrival := write_arrival
-FORMAL_BAD := issue.slow_bank gather.no_store arrival.two_banks arrival.early_arrival
+FORMAL_SBY_apb := stall_flag
+FORMAL_BAD := issue.slow_bank gather.no_store arrival.two_banks arrival.early_arrival \
+  apb.clear_wins apb.not_sticky
 
 # Checked copies are made from the RTL at every run. A patch whose context no longer matches
 # the RTL is refused (no fuzz), and the run fails. The copy goes to standard output because
@@ -33,6 +35,13 @@ define formal_copy_arrival
 	$(FORMAL_PATCH) $(1)/wau_gather.sv tests/formal/arrival/two_banks.patch > $(1)/wau_gather_two_banks.sv
 	$(FORMAL_PATCH) $(1)/wau_gather.sv tests/formal/arrival/early_arrival.patch > $(1)/wau_gather_early_arrival.sv
 	cp rtl/common/wau_pkg.sv $(1)/
+endef
+
+define formal_copy_apb
+	$(FORMAL_PATCH) rtl/top/wau_apb.sv tests/formal/apb/wau_apb.patch > $(1)/wau_apb.sv
+	$(FORMAL_PATCH) $(1)/wau_apb.sv tests/formal/apb/clear_wins.patch > $(1)/wau_apb_clear_wins.sv
+	$(FORMAL_PATCH) $(1)/wau_apb.sv tests/formal/apb/not_sticky.patch > $(1)/wau_apb_not_sticky.sv
+	cp rtl/common/wau_pkg.sv rtl/common/wau_sync.sv $(1)/
 endef
 
 # $(1) proof, $(2) task, $(3) status the task must end with. An error, a time-out or an
