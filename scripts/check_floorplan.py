@@ -32,6 +32,8 @@ NEVER_CHAINED = [re.compile(r"(^|[./])u_reset[./].*sync_q"), re.compile(r"(^|[./
 # The reset pipeline and the local reset registers may stay off too, because once they clear
 # asynchronously they have no scan twin
 UNCHAINED = NEVER_CHAINED + [re.compile(r"(^|[./])u_reset[./]rst_pipe_n"), re.compile(r"(^|[./])rst_local_n\b")]
+# Spare flops have their clock on a tie cell, so they stay off the chains until an ECO uses one
+UNCHAINED.append(re.compile(r"^spare_c\d+_flop$"))
 
 # Pin sides of the partitions; lane shifts pair an east pin with a west pin
 BANK_SIDES = {

@@ -11,8 +11,14 @@ import klayout.lay as lay
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DBU = 0.001
 
+# Spare cells at every level, grouped into clusters by the c<N> part of the name
+SPARE = 0x00857a
+SPARE_GROUP = "spare cells"
+SPARE_NAME = re.compile(r"spare_(c\d+)_")
+
 # Groups of the top's own cells by instance name, first match wins
 GROUPS = [
+    (SPARE_GROUP, SPARE_NAME.pattern, SPARE),
     ("gather", r"u_gather[./]", 0x1f6fb4),
     ("station s0", r"u_s0[./]", 0xf28e1c),
     ("station s2", r"u_s2[./]", 0x2a9d3c),
@@ -50,6 +56,9 @@ MARK_GAP = 1.2
 # so that a handful of cells shows at the scale of the whole unit
 HIGHLIGHT = 0x000000
 HIGHLIGHT_FRAME = 2.5
+
+# Half size of the square frame round each spare cluster's centre, in um
+SPARE_FRAME = 3.0
 
 # A partition this far from its region in the floorplan numbers means the two come from different runs
 PLACEMENT_TOLERANCE = 1.0
@@ -90,9 +99,11 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    """Database units per um, the die box and the placed components as (name, master, x, y, orient)."""
+    """Design name, database units per um, the die box and the placed components as
+    (name, master, x, y, orient)."""
     if not os.path.isfile(path):
         fail(f"missing DEF {path}")
+    design = None
     units = None
     die = None
     components = []
@@ -105,7 +116,9 @@ def read_def(path):
             if not words:
                 continue
             if not in_components:
-                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                if words[0] == "DESIGN" and len(words) > 1:
+                    design = words[1]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                     units = float(words[3])
                 elif words[0] == "DIEAREA":
                     points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
@@ -128,7 +141,7 @@ def read_def(path):
             statement = []
     if units is None or die is None or not complete or not components:
         fail(f"{path} has no UNITS, DIEAREA or complete COMPONENTS section")
-    return units, die, components
+    return design, units, die, components
 
 
 def read_routing(path, tech_lef):
@@ -177,11 +190,12 @@ def read_regions(path):
 
 
 def classify(components, macros, scale, highlight=None):
-    """Partitions as (name, box), the top's own cells as boxes by group, and the boxes of the cells
-    that the pattern highlight matches, all in um."""
+    """Partitions as (name, box), the top's own cells as boxes by group, the boxes of the cells
+    that the pattern highlight matches, and the spare cells as (cluster, box), all in um."""
     partitions = []
     cells = {name: [] for name, _, _ in GROUPS}
     marked = []
+    spares = []
     patterns = [(name, re.compile(pattern)) for name, pattern, _ in GROUPS]
     missing = set()
     for name, master, x, y, orient in components:
@@ -200,9 +214,46 @@ def classify(components, macros, scale, highlight=None):
                 continue
             group = next(group for group, pattern in patterns if pattern.match(name))
             cells[group].append(bounds)
+            if group == SPARE_GROUP:
+                spares.append((SPARE_NAME.match(name).group(1), bounds))
     if missing:
         fail(f"no LEF for {len(missing)} masters, for example {sorted(missing)[0]}")
-    return partitions, cells, marked
+    return partitions, cells, marked, spares
+
+
+def partition_spares(path, master, macros):
+    """Spare cells of the partition master's DEF as (cluster, box) in um from its lower left corner."""
+    design, units, die, components = read_def(path)
+    if design != master:
+        fail(f"{path} holds design {design}, not {master}")
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    if max(abs(width - macros[master][0]), abs(height - macros[master][1])) > 0.01:
+        fail(f"{path} is {width} x {height} um but {master} is {macros[master][0]} x {macros[master][1]} um "
+             f"in its LEF, so the two come from different runs")
+    spares = []
+    for name, cell, x, y, orient in components:
+        named = SPARE_NAME.match(name)
+        if not named:
+            continue
+        if cell not in macros:
+            fail(f"no LEF for {cell} of spare cell {name} in {path}")
+        cell_width, cell_height, _ = macros[cell]
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        left, bottom = (x - die[0]) / units, (y - die[1]) / units
+        spares.append((named.group(1), (left, bottom, left + cell_width, bottom + cell_height)))
+    if not spares:
+        fail(f"{path} has no spare cells")
+    return spares
+
+
+def cluster_centres(spares):
+    """Centre of the box round each cluster's cells."""
+    extents = {}
+    for cluster, (left, bottom, right, top) in spares:
+        x0, y0, x1, y1 = extents.get(cluster, (left, bottom, right, top))
+        extents[cluster] = (min(x0, left), min(y0, bottom), max(x1, right), max(y1, top))
+    return [((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in extents.values()]
 
 
 # Drawing
@@ -341,15 +392,44 @@ def main():
     parser.add_argument("--no-regions", action="store_true")
     parser.add_argument("--highlight", help="regular expression of instance names to draw framed, on top")
     parser.add_argument("--highlight-label", default="highlighted cells", help="legend entry of --highlight")
+    parser.add_argument("--partition-def", action="append", default=[], metavar="MASTER=DEF",
+                        help="DEF of a partition master, whose spare cells are drawn in every instance of it")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
-    units, die, components = read_def(args.def_file)
+    _, units, die, components = read_def(args.def_file)
     outline = tuple(value / units for value in die)
     highlight = re.compile(args.highlight) if args.highlight else None
-    partitions, cells, marked = classify(components, macros, 1.0 / units, highlight)
+    partitions, cells, marked, top_spares = classify(components, macros, 1.0 / units, highlight)
     if highlight is not None and not marked:
         fail(f"no cell of {args.def_file} matches --highlight {args.highlight}")
+
+    # Spare cells of the partitions, moved to each instance's place in the top
+    partition_defs = {}
+    for item in args.partition_def:
+        master, _, path = item.partition("=")
+        if not master or not path:
+            fail(f"--partition-def {item} is not MASTER=DEF")
+        if master in partition_defs:
+            fail(f"--partition-def names {master} twice")
+        partition_defs[master] = path
+    spare_cells = [bounds for _, bounds in top_spares]
+    spare_centres = cluster_centres(top_spares)
+    spare_counts = [("top", 1, len(top_spares), len(spare_centres))] if top_spares else []
+    for master, path in partition_defs.items():
+        instances = [(name, x, y, orient) for name, cell, x, y, orient in components if cell == master]
+        if not instances:
+            fail(f"no instance of {master} in {args.def_file}")
+        spares = partition_spares(path, master, macros)
+        centres = cluster_centres(spares)
+        for name, x, y, orient in instances:
+            if orient != "N":
+                fail(f"{name} is placed {orient} in {args.def_file}, and only N is drawn")
+            dx, dy = x / units, y / units
+            spare_cells.extend((left + dx, bottom + dy, right + dx, top + dy)
+                               for _, (left, bottom, right, top) in spares)
+            spare_centres.extend((cx + dx, cy + dy) for cx, cy in centres)
+        spare_counts.append((master, len(instances), len(spares), len(centres)))
     regions, region_names = ({}, []) if args.no_regions else read_regions(args.geometry)
     for name, bounds in partitions:
         expected = regions.get(name)
@@ -362,12 +442,15 @@ def main():
     scene = Scene()
     partition_shapes = scene.layer(PARTITION_FILL)
     routing_shapes = scene.layer(ROUTING)
-    group_shapes = {name: scene.layer(color) for name, _, color in GROUPS}
+    group_shapes = {name: scene.layer(color) for name, _, color in GROUPS if name != SPARE_GROUP}
     frame_shapes = scene.layer(PARTITION_FRAME, filled=False, width=2)
     outline_shapes = scene.layer(OUTLINE, filled=False, width=2)
     mark_shapes = scene.layer(REGION_MARK)
     halo_shapes = scene.layer(BACKGROUND)
     region_text_shapes = scene.layer(REGION_TEXT)
+    # Spares go over the halo of the partition names, so that a cluster under a name still shows
+    group_shapes[SPARE_GROUP] = scene.layer(SPARE)
+    spare_frame_shapes = scene.layer(SPARE, filled=False, width=2)
     marked_shapes = scene.layer(HIGHLIGHT)
     marked_frame_shapes = scene.layer(HIGHLIGHT, filled=False, width=2)
     text_shapes = scene.layer(TEXT)
@@ -378,8 +461,14 @@ def main():
     if not args.no_routing:
         routing_shapes.insert(read_routing(args.def_file, args.lef[0]))
     for name, boxes in cells.items():
+        if name == SPARE_GROUP:
+            continue
         for bounds in boxes:
             group_shapes[name].insert(box(*bounds))
+    for bounds in spare_cells:
+        group_shapes[SPARE_GROUP].insert(box(*bounds))
+    for x, y in spare_centres:
+        spare_frame_shapes.insert(box(x - SPARE_FRAME, y - SPARE_FRAME, x + SPARE_FRAME, y + SPARE_FRAME))
     for left, bottom, right, top in marked:
         marked_shapes.insert(box(left, bottom, right, top))
         x, y = (left + right) / 2, (bottom + top) / 2
@@ -389,9 +478,13 @@ def main():
     draw_partition_names(partitions, halo_shapes, text_shapes)
     lowest = draw_region_marks(regions, region_names, outline, mark_shapes, region_text_shapes)
 
-    entries = [(name, group_shapes[name]) for name, _, _ in GROUPS if cells[name]]
+    entries = [(name, group_shapes[name]) for name, _, _ in GROUPS if cells[name] and name != SPARE_GROUP]
     if not routing_shapes.is_empty():
         entries.append(("top routing", routing_shapes))
+    if spare_counts:
+        counts = ", ".join(f"{clusters} {level}" if instances == 1 else f"{instances} x {clusters} {level}"
+                           for level, instances, _, clusters in spare_counts)
+        entries.append((f"spare cell clusters ({counts})", group_shapes[SPARE_GROUP]))
     if marked:
         entries.append((f"{args.highlight_label}, framed", marked_shapes))
     draw_legend(entries, outline[0], outline[2], lowest, text_shapes)
@@ -403,6 +496,9 @@ def main():
         print(f"  {name}: {len(cells[name])} cells")
     if highlight is not None:
         print(f"  {args.highlight_label}: {len(marked)} cells")
+    for level, instances, count, clusters in spare_counts:
+        each = "" if instances == 1 else f" in each of {instances} instances"
+        print(f"  spares of {level}: {clusters} clusters, {count} cells{each}")
     print(f"  partitions: {' '.join(sorted(name for name, _ in partitions))}")
 
 

@@ -165,3 +165,64 @@ def outline(x, y, orientation, size, dbu):
         width, height = height, width
     x0, y0 = x / dbu, y / dbu
     return (x0, y0, x0 + width, y0 + height)
+
+
+def read_lef_pins(paths):
+    """Master name -> {pin: (direction, use)}."""
+    pins = {}
+    for path in paths:
+        current = None
+        pin = None
+        with open(require_file(path)) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    current = words[1]
+                    pins[current] = {}
+                elif current is None:
+                    continue
+                elif words[0] == "PIN" and len(words) > 1 and pin is None:
+                    pin = words[1]
+                    pins[current][pin] = [None, "SIGNAL"]
+                elif words[0] == "DIRECTION" and pin is not None and len(words) > 1:
+                    pins[current][pin][0] = words[1]
+                elif words[0] == "USE" and pin is not None and len(words) > 1:
+                    pins[current][pin][1] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == current:
+                        current = None
+    return {master: {name: tuple(value) for name, value in table.items()} for master, table in pins.items()}
+
+
+def net_connections(design):
+    """(net, [(instance, pin), ...]) for each net in NETS. A port of the design is the instance PIN."""
+    nets = []
+    for number, words in design["NETS"]:
+        connections = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            try:
+                close = words.index(")", index)
+            except ValueError:
+                raise MeasureError(f"{design['path']}:{number}: connection of net {words[1]} not closed") from None
+            if close - index < 3:
+                raise MeasureError(f"{design['path']}:{number}: connection of net {words[1]} not understood")
+            connections.append((words[index + 1], words[index + 2]))
+            index = close + 1
+        if index < len(words) and words[index] not in ("+", ";"):
+            raise MeasureError(f"{design['path']}:{number}: net {words[1]} not understood at '{words[index]}'")
+        nets.append((words[1], connections))
+    return nets
+
+
+def port_directions(design):
+    """Port name -> DIRECTION from the PINS section."""
+    directions = {}
+    for _, words in design["PINS"]:
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+        directions[words[1]] = direction
+    return directions

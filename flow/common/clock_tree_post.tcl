@@ -39,11 +39,13 @@ proc behind_gate {net} {
   }
 }
 
-# Leaf nets of the free-running register tree, with the place of their driver
+# Leaf nets of the free-running register tree, with the place of their driver. The spare flops'
+# clock pins sit on tie nets, which are no leaves.
 set leaves {}
 foreach net [$block getNets] {
   set driver [net_driver $net]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] eq "BLOCK" ||
+      [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set clocks_registers 0

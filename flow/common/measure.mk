@@ -1,7 +1,7 @@
 # Measurements of the targets that the sign-off command does not take, and flat timing
 
 MEASURE ?= $(BUILD)/measure
-# Constraints of every level; an ECO measures with its own patched copy
+# Constraints of every level
 CONSTRAINTS_DIR ?= constraints
 LEVELS := $(PARTITIONS) telesto_wau
 CORNER_TAG_slow := SS
@@ -26,11 +26,11 @@ level_libs = $(call cell_libs,$(CORNER_TAG_$(2))) $(if $(filter telesto_wau,$(1)
 OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 .PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
 
 measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
 
 # Utilization and SLVT share
@@ -40,6 +40,12 @@ $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization
 
 $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 	$(PYTHON) scripts/measure_slvt.py --level $* --def $(call level_def,$*)
+
+# Spare cells: their spread over the standard cells, and their tied inputs and open outputs
+spare_lefs = $(addprefix --lef ,$(call level_lefs,$(1)))
+
+$(foreach level,$(LEVELS),measure-spares-$(level)): measure-spares-%:
+	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*)
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
 query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
@@ -107,6 +113,17 @@ measure-bad:
 	  "FAIL ir drop wau_bank VDD" "FAIL ir drop wau_bank VSS")
 	$(call expect_fail,$(query_legs) LEGS_BUDGET_IN=10 LEGS_BUDGET_OUT=10 $(OPENROAD_MEASURE) scripts/query_legs.tcl, \
 	  "FAIL query legs in" "FAIL query legs out")
+	$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) $(call spare_lefs,wau_bank)
+	for fault in cluster input output; do \
+	  $(PYTHON) scripts/spares_bad_def.py --def $(call level_def,wau_bank) $(call spare_lefs,wau_bank) \
+	    --fault $$fault --out $(MEASURE)/spares_bad_$$fault.def; \
+	done
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(MEASURE)/spares_bad_cluster.def \
+	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: distance")
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(MEASURE)/spares_bad_input.def \
+	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: floating input")
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(MEASURE)/spares_bad_output.def \
+	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: connected output")
 	echo "measure-bad: every bad input failed as expected"
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists

@@ -1,22 +1,16 @@
 # Layout picture of the unit top for the README
 
+# A level's final DEF, or its placed DEF before routing
+picture_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
+
 PICTURE_OUT ?= $(BUILD)/picture/layout.png
-PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/telesto_wau/final.def) $(BUILD)/telesto_wau/placed.def)
+PICTURE_DEF ?= $(call picture_def,telesto_wau)
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+PICTURE_PARTITION_DEFS = $(foreach level,$(PARTITIONS),$(level)=$(call picture_def,$(level)))
 
 .PHONY: picture
 
 picture:
 	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  $(addprefix --partition-def ,$(PICTURE_PARTITION_DEFS)) \
 	  --geometry flow/common/unit_geometry.tcl --out $(PICTURE_OUT)
-
-# The same picture of ECO 1's top, with the cells that the ECO added framed
-PICTURE_ECO_OUT ?= $(BUILD)/picture/layout_eco.png
-PICTURE_ECO_CELLS = ^eco1_|^u_apb\.stall_q|^u_apb\.hold_wdata_q\\\[3\\\]
-
-.PHONY: picture-eco
-
-picture-eco:
-	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/eco/telesto_wau/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --geometry flow/common/unit_geometry.tcl --out $(PICTURE_ECO_OUT) \
-	  --highlight '$(PICTURE_ECO_CELLS)' --highlight-label "cells added by ECO 1"

@@ -39,7 +39,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_COMMON)/feedthroughs.tcl
 export TNS_END_PERCENT = 100
 

@@ -2,6 +2,7 @@
 
 TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
 TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
+  flow/common/spares.tcl \
   $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
   $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_fast.lib)

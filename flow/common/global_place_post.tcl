@@ -1,0 +1,5 @@
+# After global placement: scan stitch, then the spare cells
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join [file dirname [info script]] spares.tcl]
