@@ -13,6 +13,8 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 PORT_LINE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)$")
 SI_PIN = re.compile(r"\.SI\(([^()]*)\)")
+# Spare flops have their clock on a tie cell and stand on no chain
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
 
 
 class ChainError(Exception):
@@ -80,10 +82,13 @@ def check(path, chains, ports, cells, width):
                 raise ChainError(f"chain {chain} position {position}: {name} is not in {path}")
             if not cells[name][0].startswith("SDFH"):
                 raise ChainError(f"chain {chain} position {position}: {name} is a {cells[name][0]}")
-    scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDFH"))
+    scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDFH") and not SPARE_FLOP.match(name))
     chained = sum(len(names) for names in chains.values())
     if scan_flops != chained:
-        raise ChainError(f"{path} has {scan_flops} scan flops and its chain file {chained}")
+        raise ChainError(f"{path} has {scan_flops} scan flops besides the spares and its chain file {chained}")
+    spares_chained = [name for names in chains.values() for name in names if SPARE_FLOP.match(name)]
+    if spares_chained:
+        raise ChainError(f"spare flop {spares_chained[0]} is on a chain")
 
 
 def bypass(lines, cells, chain, names):

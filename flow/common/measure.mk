@@ -27,11 +27,11 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 .PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
-  measure-channels measure-tracks measure-ir measure-query-legs
+  measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
 measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
-  measure-channels measure-tracks measure-ir measure-query-legs
+  measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
@@ -146,3 +146,17 @@ flat-timing:
 	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | sed -n '1,40p'; \
 	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
 	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; };)) exit $$status
+
+# Outline, pins, pin order and abstracts of every level, and the top's partition places and rows,
+# against an earlier release's build folder. The top's DEF may lie elsewhere in it (an ECO's).
+FRAME_REF_TOP ?= $(FRAME_REF)/telesto_wau/final.def
+
+frame-check:
+	@test -n "$(FRAME_REF)" || { echo "frame-check: FRAME_REF names no earlier build folder"; exit 1; }
+	status=0; for level in $(PARTITIONS); do \
+	  $(PYTHON) scripts/compare_frame.py --level $$level --old-def $(FRAME_REF)/$$level/final.def \
+	    --new-def $(BUILD)/$$level/final.def --old-lef $(FRAME_REF)/$$level/abstract/$$level.lef \
+	    --new-lef $(BUILD)/$$level/abstract/$$level.lef || status=1; \
+	done; \
+	$(PYTHON) scripts/compare_frame.py --level telesto_wau --old-def $(FRAME_REF_TOP) \
+	  --new-def $(BUILD)/telesto_wau/final.def || status=1; exit $$status

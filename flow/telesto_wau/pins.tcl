@@ -47,19 +47,46 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Corner ports by group, south to north
+# Corner ports by group, south to north, at the places of release 1.3
+# The pin placer's choice inside a band follows the netlist, and a respin keeps the pins of the
+# release before it, so each corner port goes exactly where release 1.3 had it.
+source [file join [file dirname [info script]] pin_places.tcl]
+if {$::pin_places_dbu != $dbu} {
+  utl::error FLW 7116 "The pin table is in $::pin_places_dbu units a um, the database in $dbu."
+}
+set tech [[ord::get_db] getTech]
+foreach entry $::pin_places {
+  lassign $entry name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 7117 "The pin table names $name, which the top does not have."
+  }
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+}
 foreach group {clocks scan apb s_row} {
-  set names {}
+  lassign $::geometry::pin_band($group) y0 y1
   foreach bterm [$block getBTerms] {
     foreach pattern $::geometry::pin_group($group) {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
+      if {![string match $pattern [$bterm getName]]} {
+        continue
       }
+      set pin [lindex [$bterm getBPins] 0]
+      if {$pin eq "" || [$pin getPlacementStatus] in {NONE UNPLACED}} {
+        utl::error FLW 7114 "Port [$bterm getName] has no place in the pin table."
+      }
+      set box [$pin getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$y < $y0 || $y > $y1} {
+        utl::error FLW 7115 "Port [$bterm getName] lies at $y um, outside the $group band."
+      }
+      lappend placed [$bterm getName]
     }
   }
-  lassign $::geometry::pin_band($group) y0 y1
-  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region left:$y0-$y1
-  lappend placed {*}$names
 }
 
 # Every signal port belongs to a group
