@@ -7,7 +7,8 @@ finding came with a failing case, was checked against the architecture and was f
 no requirement was eased. DR-01 to DR-14 are the findings of that review, as kept in the design
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
-from the first layouts, and DR-23 to DR-31 from the closure runs. The
+from the first layouts, DR-23 to DR-31 from the closure runs, and DR-32 and DR-33 from the
+respin of release 1.4. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -304,6 +305,26 @@ Verification.
        check, which the project does not copy. The top's balance against the partitions is judged
        by hold at the fast corner, in sign-off and flat timing.
      - sign-off ``clocks`` of each level, flat timing, ``runs/`` legs record
+   * - DR-32
+     - Release 1.3 carried STATUS bit 3 (result stall), ID revision 2 and the fourth write data
+       holding bit only as ECO 1, a patch on release 1.2's routed top. A respin of the base layers
+       that left the ECO out of the RTL would lose a signed-off function, and one that kept the
+       patch would lay it out twice.
+     - medium
+     - ECO 1 was signed off in release 1.3, and a base-layer respin carries every signed-off ECO in
+       the RTL. From release 1.4 the RTL, the unit testbench, the constraints, the reset check and
+       the top's sign-off configuration hold the change, with the function of release 1.3. That a
+       stall wins over a clearing write in the same cycle, which the ports do not show, is proved
+       on the APB slave.
+     - ``wau_tb`` (all twelve runs), ``make formal`` (APB stall), sign-off of the top
+   * - DR-33
+     - The layouts of release 1.3 carried no spare cells, so ECO 1 placed 30 new cells in free sites,
+       which in silicon changes every mask.
+     - medium
+     - From release 1.4 every level carries spare-cell clusters on a regular grid over its
+       standard-cell regions, so that a late fix can be made in the metal layers alone. The plan is
+       in the specification under Spare cells.
+     - ``make measure`` (spare cells of each level)
 
 Noted items
 ===========

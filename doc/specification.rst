@@ -1018,6 +1018,169 @@ delay as its timing views give it, so that the registers of all partitions and t
 stations see the same mean clock arrival. This lets stations s0 and s2 meet hold into the bank
 registers at the fast corner. ``pclk`` has a small tree of its own in the top corner.
 
+Spare cells
+===========
+
+From release 1.4 every level carries spare cells, so that a late fix can be made in the metal
+layers alone. They come in one generic cluster, the same at every level and chosen for no
+particular change. Each cluster holds ten gates and the tie cell that holds their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (RVT)
+     - count
+     - width (um)
+   * - inverter
+     - ``INVx1``
+     - 2
+     - 2 x 0.162
+   * - two-input NAND
+     - ``NAND2xp5``
+     - 1
+     - 0.216
+   * - two-input NOR
+     - ``NOR2xp33``
+     - 1
+     - 0.216
+   * - AOI
+     - ``AOI21xp5``
+     - 1
+     - 0.270
+   * - AND-OR
+     - ``AO22x1``
+     - 1
+     - 0.486
+   * - XOR
+     - ``XOR2xp5``
+     - 1
+     - 0.486
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 0.270
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+     - 1.350
+   * - tie low
+     - ``TIELOx1``
+     - 1
+     - 0.162
+
+A cluster takes 3.78 um of row, or 1.02 um² (0.98 um² of spares and 0.04 um² of tie), in two
+neighbouring rows. The small NAND, NOR, AOI and XOR keep the query partition inside its
+utilization band, and they drive the short nets of an ECO well enough. The cells are named
+``spare_cN_KIND`` (``spare_c7_nand2``, ``spare_c7_tielo``).
+
+Grid
+----
+
+The standard-cell regions of a level are its rows, merged into rectangles: the bank's strip
+between its SRAM columns, the query partition's area below and beside its register file, and the
+top's west strip, corner, column, channel c2, south channel and east strip. Each region is cut
+into the fewest equal cells whose half diagonal is at most 12 um, and a cluster stands at the
+centre of each cell. No point of a region then lies farther than 12 um from a cluster's centre,
+and the cluster's own width and legalization leave 3 um of the 15 um within which every placed
+cell must find a spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region (um)
+     - grid
+     - pitch (um)
+   * - ``wau_bank``
+     - 18.74 to 54.70 x 0 to 173.88
+     - 2 x 11
+     - 17.98 x 15.81
+   * - ``wau_query``
+     - 0 to 58.00 x 0 to 108.00
+     - 4 x 6
+     - 14.50 x 18.00
+   * - ``wau_query``
+     - 10.37 to 58.00 x 108.00 to 145.80
+     - 4 x 2
+     - 11.91 x 18.90
+   * - ``telesto_wau``
+     - west strip, 0 to 4.97 x 38.07 to 183.87
+     - 1 x 7
+     - 4.97 x 20.83
+   * - ``telesto_wau``
+     - corner, 0 to 63.99 x 0 to 36.72
+     - 5 x 2
+     - 12.80 x 18.36
+   * - ``telesto_wau``
+     - south channel, 64.04 to 459.97 x 0 to 8.64
+     - 18 x 1
+     - 22.00 x 8.64
+   * - ``telesto_wau``
+     - column, 73.01 to 117.99 x 10.26 to 183.87
+     - 3 x 10
+     - 14.99 x 17.36
+   * - ``telesto_wau``
+     - channel c2, 284.04 to 293.98 x 10.26 to 183.87
+     - 1 x 8
+     - 9.94 x 21.70
+   * - ``telesto_wau``
+     - east strip, 452.03 to 459.97 x 10.26 to 183.87
+     - 1 x 8
+     - 7.94 x 21.70
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - area (um²)
+     - share of the outline
+   * - ``wau_bank`` (each of four)
+     - 22
+     - 198
+     - 22.5
+     - 0.18%
+   * - ``wau_query``
+     - 32
+     - 288
+     - 32.7
+     - 0.39%
+   * - ``telesto_wau``
+     - 81
+     - 729
+     - 82.7
+     - 0.10%
+
+The unit carries 4 x 22 + 32 + 81 = 201 clusters. The reach follows from the wires that an ECO
+may use. A spare at most 15 um from the logic it joins is at most 21 um away along the rows and
+columns, and on M2 and M3 (about 41 ohm and 0.17 fF a um) such a wire adds 0.9 kohm and 3.6 fF,
+or under 3 ps of wire delay and some 20 ps through an ``xp33`` gate at the slow corner. A patch of
+three or four spare gates then costs about a tenth of the 889 ps period, so it can be routed on
+the lower metals alone and meets timing wherever its inputs have that much slack.
+
+Insertion
+---------
+
+The clusters go in right after global placement, behind the scan stitch (and at the top behind
+the port buffers), at their grid points, and detailed placement legalizes them with the other
+cells. A cluster that falls in a station's fence joins that fence. Every input is tied to the
+cluster's tie cell, the clock, data, scan input and scan enable of the flop included, and every
+output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that
+repair neither sizes nor buffers them. The flop is left free, because the clock tree builder
+stops on a ``dont_touch`` flop. With its clock pin on the tie net it loads no tree.
+
+The spare flops stand on no scan chain. Their clocks are tied, so they would break the shift of
+any chain that held them. An ECO that uses one connects its clock to a leaf net of its clock
+domain and stitches it into a chain of that clock, which must stay within 500 flops. Each
+partition master carries its own clusters, so each of the four bank placements has them.
+
+``make measure`` checks each level's spares: it lists them by kind with count and area, and fails
+if any placed standard cell other than fill, taps, ties and the spares lies farther than 15 um
+(centre to centre) from the nearest spare of some kind, if a spare input is not on its cluster's
+tie, or if a spare output is connected.
+
 Timing budgets
 ==============
 

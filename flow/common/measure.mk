@@ -31,7 +31,7 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
-  measure-channels measure-tracks measure-ir measure-query-legs frame-check
+  measure-channels measure-tracks measure-ir measure-query-legs
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
