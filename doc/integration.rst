@@ -100,12 +100,10 @@ Hand-off views and corners
 ==========================
 
 ``make handoff`` builds every view of both partitions and the unit into one folder, one subfolder a
-level. The table below lists the views of release 1.2's unit top, which is the start of ECO 1
-(STATUS bit 3 and ID revision 2, in the interface specification). From release 1.3 the unit top to
-integrate is the ECO's: ``make handoff`` writes its views, of the same names, into
-``build/eco/handoff/telesto_wau``. Its abstract equals release 1.2's top's byte for byte (pins,
-outline, supply pins and open network tracks), and the partitions' views beside it equal those
-below, except for the comment line of each SDC file that names its source. The SRAM macros have typical-only timing views, which are derated by 10% at every corner, so the
+level. From release 1.4 the unit top carries STATUS bit 3 and ID revision 2 (in the interface
+specification) in its RTL and layout, and every level carries spare-cell clusters (in the
+specification under Spare cells). The outline, pins and pin order of every level are release
+1.3's. The SRAM macros have typical-only timing views, which are derated by 10% at every corner, so the
 block's timing views carry estimates on every path through a macro. The bus plan and the partition
 budgets are part of the hand-off.
 
