@@ -879,10 +879,12 @@ runs of commit 22bf9a0.
      - 58.0 x 146
      - 4,531 / 8,468 = 53.5%
 
-The bank takes 6,582 / 0.515 / 174 = 73.5 um, and the query partition 4,531 / 0.535 / 146 = 58.0
-um, each aimed at half a point under its target. The bank's pins keep their heights, so one master
-still serves all four positions. The width then closes as follows, and the top column gives up
-what the partitions took.
+The bank takes 6,582 / 0.515 / 174 = 73.5 um, and the query partition 4,531 / 0.535 / 146 = 58.0 um,
+each aimed at half a point under its target. The spare cells of release 1.4 add 22.5 um² to the bank
+and 32.7 um² to the query partition, which then fill 51.6% and 53.8% of their outlines routed
+(release 1.4 run of commit b2ceab1), inside the same bands. The bank's pins keep their heights, so
+one master still serves all four positions. The width then closes as follows, and the top column
+gives up what the partitions took.
 
 .. list-table::
    :header-rows: 1

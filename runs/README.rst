@@ -394,3 +394,36 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,131
      - 9e713b3
      - release-1.3
+   * - 2026-12-24
+     - wau_bank
+     - release 1.4, spare cells, SIGNOFF PASS, release run PASS
+     - +21.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 6,599
+     - b2ceab1
+     - release-1.4
+   * - 2026-12-24
+     - wau_query
+     - release 1.4, spare cells, SIGNOFF PASS, release run PASS
+     - +16.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,558
+     - b2ceab1
+     - release-1.4
+   * - 2026-12-24
+     - telesto_wau
+     - release 1.4, spare cells, SIGNOFF PASS, release run PASS
+     - +67.2
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 62,241
+     - b2ceab1
+     - release-1.4
