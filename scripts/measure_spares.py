@@ -214,10 +214,23 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and partition LEFs")
+    parser.add_argument("--used", help="spares that an ECO has taken into the logic, one name a line first")
     args = parser.parse_args()
 
     try:
         design, spares, cells, pins, unknown = read_level(args.def_path, args.lef, args.level)
+        # A used spare is logic now: it needs spares near it and is no longer one itself
+        used = []
+        if args.used:
+            with open(args.used) as handle:
+                names = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+            if not names:
+                raise MeasureError(f"{args.used} names no spare")
+            for name in names:
+                if name not in spares or spares[name].kind == "tie":
+                    raise MeasureError(f"{args.used} names {name}, which is no spare gate or flop of the level")
+                used.append(spares.pop(name))
+                cells.append((name, *used[-1].centre))
         problems = pin_problems(design, spares, pins) if spares else []
         spread = distances(cells, spares) if spares and cells else {}
     except (MeasureError, OSError, ValueError, IndexError, KeyError) as error:
@@ -252,6 +265,10 @@ def main():
         print(f"  {kind:<6} {count[kind]:>5} {area[kind]:>9.2f} {worst:>9.2f} {beyond:>6}  {where}")
     print(f"  {'spares':<6} {sum(count[kind] for kind in KINDS):>5} {sum(area[kind] for kind in KINDS):>9.2f}")
     print(f"  {'ties':<6} {count['tie']:>5} {area['tie']:>9.2f}")
+    if used:
+        taken = collections.Counter(spare.kind for spare in used)
+        print(f"  used by the ECO and measured as logic: {len(used)} spares "
+              f"({', '.join(f'{taken[kind]} {kind}' for kind in KINDS if taken[kind])})")
 
     # Distance and pins
     for kind in KINDS:
@@ -271,7 +288,7 @@ def main():
     if failures:
         return 1
     worst_kind = max(KINDS, key=lambda kind: spread[kind][0])
-    print(f"PASS spares {args.level}: {sum(count[kind] for kind in KINDS)} spares in {len(clusters)} clusters, "
+    print(f"PASS spares {args.level}: {sum(count[kind] for kind in KINDS)} spares{' left' if used else ''} in {len(clusters)} clusters, "
           f"every cell within {LIMIT_UM:.0f} um of each kind (worst {spread[worst_kind][0]:.2f} um, "
           f"{worst_kind}), inputs tied and outputs open")
     return 0

@@ -44,8 +44,10 @@ $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 # Spare cells: their spread over the standard cells, and their tied inputs and open outputs
 spare_lefs = $(addprefix --lef ,$(call level_lefs,$(1)))
 
+# An ECO's layout names the spares that it took into the logic in SPARES_USED_<level>.
 $(foreach level,$(LEVELS),measure-spares-$(level)): measure-spares-%:
-	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*)
+	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*) \
+	  $(if $(SPARES_USED_$*),--used $(SPARES_USED_$*))
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
 query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
@@ -124,6 +126,9 @@ measure-bad:
 	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: floating input")
 	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(MEASURE)/spares_bad_output.def \
 	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: connected output")
+	echo "input163 is a bank cell, no spare" > $(MEASURE)/spares_bad_used.txt
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
+	  $(call spare_lefs,wau_bank) --used $(MEASURE)/spares_bad_used.txt,"which is no spare gate or flop")
 	echo "measure-bad: every bad input failed as expected"
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
