@@ -89,10 +89,12 @@ signoff-eco: eco-layout
 # The project's own checks on the ECO layout and the patched RTL: scan shift through every chain,
 # the four-state reset check, the measurements, flat timing and the formal proofs. They run in the
 # ECO's folder, where the partitions are the base ones and the top's sign-off power is the ECO's.
+# The top's spare measure counts the spares that the ECO used as logic, which needs spares near it.
 ECO_CHECK_VARS := BUILD=$(ECO) RTL_telesto_wau="$(ECO_RTL)" CONSTRAINTS_DIR=$(ECO_SRC)/constraints \
   XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv \
   SPEF_telesto_wau=$(eco_results)/6_final.spef SPEF_wau_bank=$(call flow_results,wau_bank)/6_final.spef \
-  SPEF_wau_query=$(call flow_results,wau_query)/6_final.spef
+  SPEF_wau_query=$(call flow_results,wau_query)/6_final.spef \
+  SPARES_USED_telesto_wau=$(ECO_TOP)/reports/eco_spares.txt
 
 eco-checks: eco-layout
 	mkdir -p $(ECO)/signoff
@@ -100,8 +102,26 @@ eco-checks: eco-layout
 	ln -sfn ../../signoff/wau_query_full $(ECO)/signoff/wau_query_full
 	ln -sfn ../../signoff/telesto_wau_eco_full $(ECO)/signoff/telesto_wau_full
 	$(MAKE) --no-print-directory run-scan-sim-telesto_wau xcheck $(ECO_CHECK_VARS)
-	$(MAKE) -k --no-print-directory measure flat-timing $(ECO_CHECK_VARS)
+	$(MAKE) -k --no-print-directory $(filter-out measure-spares-telesto_wau,$(MEASURES)) flat-timing \
+	  eco-spares-left $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory eco-formal
+
+# The spares left at the top after the ECO, against the spare plan's distance bar. The ECO took
+# 42 spares from the clusters round the APB slave and leaves none of some kinds within the bar
+# there: that miss stands in signoff/pending as eco-spares, with its figure and cause. The target
+# fails if the measure fails without that row, and if it passes with the row still listed. It runs
+# with ECO_CHECK_VARS on make's command line, from eco-checks.
+.PHONY: eco-spares-left
+eco-spares-left:
+	@if $(MAKE) --no-print-directory measure-spares-telesto_wau; then \
+	  if grep -q '^eco-spares[[:space:]]' signoff/pending; then \
+	    echo "eco-spares: the measure passes, so its row in signoff/pending must go"; exit 1; \
+	  fi; \
+	elif grep -q '^eco-spares[[:space:]]' signoff/pending; then \
+	  echo "eco-spares: FAIL, a listed miss (signoff/pending)"; \
+	else \
+	  echo "eco-spares: FAIL, and not listed in signoff/pending"; exit 1; \
+	fi
 
 # Hand-off views of the ECO's top, written like the base levels' from the ECO's folder, where the
 # flow's results of the top are the ECO variant's

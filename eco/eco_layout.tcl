@@ -162,6 +162,7 @@ proc take_spare {function near} {
 # The gates of the change, as {name function inputs place}. Every output net (eco2_NAME) exists
 # before the first spare is taken, and the spares are taken in the table's order, each the nearest
 # free one to the point where its gate joins its logic, so the gates that bound timing come first.
+set gate_place {}
 proc gates {table} {
   foreach row $table {
     set name [lindex $row 0]
@@ -174,7 +175,12 @@ proc gates {table} {
     set nets [lmap input $inputs {
       expr {[string match eco2_* $input] ? [$::block findNet $input] : $input}
     }]
+    # A place of @NAME is the spare of an earlier gate of the table, the one that this gate drives
+    if {[string match @* $near]} {
+      set near [dict get $::gate_place [string range $near 1 end]]
+    }
     lassign [take_spare $function $near] distance inst kind
+    dict set ::gate_place $name [center $inst]
     foreach {pin net} [pin_map $function $kind $nets] {
       connect $inst $pin $net
     }
@@ -223,10 +229,11 @@ set stall_reg [reg {stall_q$_DFFE_PP_}]
 set hold3_reg [reg "hold_wdata_q\\\[3\\\]\$_DFFE_PP_"]
 set frame [flop u_apb.frame_stall_q $stall_reg]
 set hold4 [flop "u_apb.hold_wdata_q\[4\]" $hold3_reg]
-# Each new register's output net takes the register's name, by which the constraints and the
-# sign-off configuration find the spare flop. Like every flop here, it carries the inverted value.
-set frame_n [odb::dbNet_create $block u_apb.frame_stall_q]
-set hold4_n [odb::dbNet_create $block {u_apb.hold_wdata_q[4]}]
+# Each new register's output carries the inverted value, like every flop's here, so its net is
+# named for that (eco2_..._n) and not after the register, which would equate the two. The
+# constraints and the sign-off configuration find the spare flops by these nets.
+set frame_n [odb::dbNet_create $block eco2_frame_stall_n]
+set hold4_n [odb::dbNet_create $block eco2_hold_wdata4_n]
 connect $frame QN $frame_n
 connect $hold4 QN $hold4_n
 set frame_place [center $frame]
@@ -254,7 +261,11 @@ set penable [port_buffer_out apb_penable]
 # The flag's next state, rst_local_n & (stall | frame_stall_q & ~clear), comes from an AND-OR gate
 # at the flop. The stall is query_active (phase 2 of the ingest) with s_frame_tvalid high and
 # s_frame_tready low, and the clear a STATUS write with bit 4. s_frame_tvalid passes three gates,
-# because its input delay leaves no hold margin at the flop for fewer.
+# because its input delay leaves no hold margin at the flop for fewer. The query phase term crosses
+# from the ingest's phase register to the legs (about 80 um) on a spare BUFx2 beside the register,
+# since the NAND2xp5 that forms it gave 337 ps of slew at the far end (limit 320 ps). The ID read
+# term is formed beside the AND-OR gate of read data bit 0 (@rdata0), whose spare lies far from its
+# flop, since a NOR2xp33 near the flop gave 334 ps of slew at that gate.
 # The access decode is a balanced tree of the address bits that must be zero, the access terms
 # and one of bits 2 and 4 set, and each read data bit takes it in one AND-OR gate.
 gates [list \
@@ -265,7 +276,7 @@ gates [list \
   [list group_d_n nand [list eco2_group_x eco2_armed_req] $selected_place] \
   [list set_term nor [list eco2_waiting_n $ready_leg] $leg_place] \
   [list waiting_n nand [list $valid_leg eco2_query_reset] $leg_place] \
-  [list query_reset nor [list eco2_query_n $local_rst_n_n] $leg_place] \
+  [list query_reset nor [list eco2_query_far $local_rst_n_n] $leg_place] \
   [list reset inv [list $local_rst_n_n] $frame_place] \
   [list rdata4 ao22 [list eco2_selected eco2_status_read $data4_old $data4_old] $data4_place] \
   [list rdata0 ao22 [list eco2_selected eco2_id_read $data0_old $data0_old] $data0_place] \
@@ -284,10 +295,11 @@ gates [list \
   [list clear_bit nor [list $write_n $hold4_n] $frame_place] \
   [list status_read and [list eco2_address2 eco2_frame_read] $data4_place] \
   [list frame_read nor [list $frame_n eco2_write] $data4_place] \
-  [list id_read nor [list eco2_address2 eco2_write] $data0_place] \
+  [list id_read nor [list eco2_address2 eco2_write] @rdata0] \
   [list address2 inv [list $addr_n(2)] $selected_place] \
   [list write inv [list $write_n] $selected_place] \
   [list query_n nand [list eco2_phase1 $phase0_n] $phase_place] \
+  [list query_far buf [list eco2_query_n] $phase_place] \
   [list phase1 inv [list $phase1_n] $phase_place] \
   [list hold_wdata4_d ao22 [list eco2_start eco2_pwdata4 eco2_start_n eco2_hold_wdata4] $hold4_place] \
   [list start nor [list eco2_request_n eco2_idle_n] $start_place] \

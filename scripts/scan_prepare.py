@@ -13,8 +13,10 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 PORT_LINE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)$")
 SI_PIN = re.compile(r"\.SI\(([^()]*)\)")
-# Spare flops have their clock on a tie cell and stand on no chain
-SPARE_FLOP = re.compile(r"^spare_c\d+_flop$")
+# An unused spare flop has its clock on its cluster's tie and stands on no chain. A spare flop
+# that an ECO uses has its clock on a clock net and must stand on a chain.
+SPARE_FLOP = re.compile(r"^spare_(c\d+)_flop$")
+CLK_PIN = re.compile(r"\.CLK\(\s*([^()\s]*)\s*\)")
 
 
 class ChainError(Exception):
@@ -70,7 +72,7 @@ def read_netlist(path):
     return lines, ports, cells
 
 
-def check(path, chains, ports, cells, width):
+def check(path, chains, lines, ports, cells, width):
     for port in ("scan_in", "scan_out"):
         if port not in ports:
             raise ChainError(f"{path} has no port {port}")
@@ -82,13 +84,39 @@ def check(path, chains, ports, cells, width):
                 raise ChainError(f"chain {chain} position {position}: {name} is not in {path}")
             if not cells[name][0].startswith("SDFH"):
                 raise ChainError(f"chain {chain} position {position}: {name} is a {cells[name][0]}")
-    scan_flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDFH") and not SPARE_FLOP.match(name))
+    chained_names = {name for names in chains.values() for name in names}
+    used_spares = set()
+    for name, (master, _) in cells.items():
+        spare = SPARE_FLOP.match(name)
+        if spare and master.startswith("SDFH"):
+            clock = spare_clock(lines, cells[name][1], name)
+            if clock != f"spare_{spare.group(1)}_tie":
+                used_spares.add(name)
+    scan_flops = sum(1 for name, (master, _) in cells.items()
+                     if master.startswith("SDFH") and (not SPARE_FLOP.match(name) or name in used_spares))
     chained = sum(len(names) for names in chains.values())
     if scan_flops != chained:
-        raise ChainError(f"{path} has {scan_flops} scan flops besides the spares and its chain file {chained}")
-    spares_chained = [name for names in chains.values() for name in names if SPARE_FLOP.match(name)]
-    if spares_chained:
-        raise ChainError(f"spare flop {spares_chained[0]} is on a chain")
+        raise ChainError(f"{path} has {scan_flops} scan flops besides the unused spares and its chain file {chained}")
+    for name in sorted(chained_names):
+        if SPARE_FLOP.match(name) and name not in used_spares:
+            raise ChainError(f"spare flop {name} is on a chain with its clock on its tie")
+    for name in sorted(used_spares):
+        if name not in chained_names:
+            raise ChainError(f"used spare flop {name} is on no chain")
+
+
+def spare_clock(lines, start, name):
+    """Returns the net on a spare flop's clock pin, read from its instance's lines."""
+    end = start
+    while not lines[end].rstrip().endswith(");"):
+        end += 1
+        if end >= len(lines):
+            raise ChainError(f"{name}: instance has no end")
+    for index in range(start, end + 1):
+        match = CLK_PIN.search(lines[index])
+        if match:
+            return match.group(1).lstrip("\\")
+    raise ChainError(f"spare flop {name} has no CLK connection")
 
 
 def bypass(lines, cells, chain, names):
@@ -130,7 +158,7 @@ def link_partitions(blocks, instances, top_cells, width):
         if sorted(chains) != list(range(len(chains))):
             raise ChainError(f"{chain_path}: chain indices {sorted(chains)} are not 0 to {len(chains) - 1}")
         lines, ports, cells = read_netlist(netlist)
-        check(netlist, chains, ports, cells, len(chains))
+        check(netlist, chains, lines, ports, cells, len(chains))
         partitions[module] = (netlist, chain_path, lines, chains)
 
     linked = {}
@@ -171,7 +199,7 @@ def main():
         lines, ports, cells = read_netlist(args.netlist)
         width = ports["scan_in"][1] if "scan_in" in ports else len(chains)
         partitions, linked = link_partitions(args.block, args.instance, cells, width)
-        check(args.netlist, chains, ports, cells, width)
+        check(args.netlist, chains, lines, ports, cells, width)
 
         # Every scan_in bit carries exactly one chain, of the level or of a partition
         taken = sorted(list(chains) + list(linked))

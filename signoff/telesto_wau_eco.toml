@@ -97,9 +97,11 @@ scheme = "synchroniser"
 from = ["u_apb.req_q"]
 reason = "APB request to the core side, a level held until the acknowledge returns"
 
+# In the ECO's layout write data bit 4's holding register is a spare flop, named by its output net,
+# which carries the inverted value
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_addr_q", "u_apb.hold_wdata_q", "u_apb.hold_write_q"]
+from = ["u_apb.hold_addr_q", "u_apb.hold_wdata_q", "u_apb.hold_write_q", "eco2_hold_wdata4_n"]
 reason = "APB holding registers, stable from before req rises until ack has returned, used by the core side only after the synchronized req"
 
 [[crossing]]
@@ -151,11 +153,12 @@ modes = ["func"]
 reason = "rst_n reaches the stall flop only through the core reset synchronizer's clear, which forces m_result_tvalid low at once; the same fall clears the APB slave's local reset register at once, which holds the stall flop's input at 0 for the whole reset, and the release comes from the synchronizer's clocked output"
 
 # The frame stall flop samples s_frame_tready, which the core reset synchronizer's output gates,
-# and query_active, which the ingest resets at a clk edge
+# and query_active, which the ingest resets at a clk edge. In the ECO's layout it is a spare flop,
+# named by its output net, which carries the inverted value.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_apb.frame_stall_q"]
+to = ["eco2_frame_stall_n"]
 modes = ["func"]
 reason = "rst_n reaches the frame stall flop only through the core reset synchronizer's clear, which forces s_frame_tready low at once; that can raise the stall term rather than clear it, because query_active falls only at the first clk edge of the reset and s_frame_tvalid is a free input; the same fall clears the APB slave's local reset register at once, which holds the flop's input at 0 for the whole reset, so an edge that catches the brief rise is followed by edges that clear the flop well before the release, and the release comes from the synchronizer's clocked output"
 

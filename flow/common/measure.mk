@@ -29,9 +29,10 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
-measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
+MEASURES := $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
+measure: $(MEASURES)
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
