@@ -8,7 +8,7 @@ no requirement was eased. DR-01 to DR-14 are the findings of that review, as kep
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
 from the first layouts, DR-23 to DR-31 from the closure runs, and DR-32 and DR-33 from the
-respin of release 1.4. The
+respin of release 1.4, and DR-34 from ECO 2. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -325,6 +325,17 @@ Verification.
        standard-cell regions, so that a late fix can be made in the metal layers alone. The plan is
        in the specification under Spare cells.
      - ``make measure`` (spare cells of each level)
+   * - DR-34
+     - ECO 2 (STATUS bit 4, ID revision 3) on release 1.4's layout took 42 spares from ten clusters
+       round the APB slave, since its access decode alone needs 13 literals. Every NAND2, NOR2,
+       AOI21 and AO22 of seven clusters there is used, and the spares left lie up to 47 um from
+       the cells near the slave, against 15 um in the spare measure. The plan's clusters, one gate
+       of each kind, serve patches of three or four gates.
+     - medium
+     - Open. Release 1.5 is signed off with the miss listed (``eco-spares`` in the pending list).
+       A later respin can widen the clusters round the APB slave, or decode the register address
+       once for every register so that a new bit costs a few gates.
+     - ``make eco-checks`` (spares left after ECO 2)
 
 Noted items
 ===========

@@ -351,7 +351,7 @@ high.
    * - 0x010
      - ID
      - read only
-     - 0x5741_5502
+     - 0x5741_5503
      - identification and revision
    * - other
      -
@@ -406,6 +406,10 @@ STATUS
      - result stall
      - sticky, set by every ``clk`` cycle in which ``m_result_tvalid`` is high and
        ``m_result_tready`` is low, from release 1.3
+   * - 4
+     - frame stall
+     - sticky, set by every ``clk`` cycle of the query phase (bit 8 high) in which
+       ``s_frame_tvalid`` is high and ``s_frame_tready`` is low, from release 1.5
    * - 8
      - query phase active
      - read only, high from the completed build to the end of the query phase
@@ -418,12 +422,18 @@ STATUS
      - read as 0, ignored on write
 
 Writing 1 to bit 0 clears bit 0. Writing 1 to bit 1 or to bit 2 clears both bits 1 and 2, since
-the query partition has a single clear for its error bits. Writing 1 to bit 3 clears bit 3 alone.
-Writing 0 leaves a bit unchanged.
+the query partition has a single clear for its error bits. Writing 1 to bit 3 clears bit 3 alone,
+and writing 1 to bit 4 clears bit 4 alone. Writing 0 leaves a bit unchanged. Where a stall and a
+clearing write of its bit fall in the same ``clk`` cycle, bit 3 or bit 4 is set.
 
 Bit 3 tells software that a result has waited at the port for at least one cycle since reset or
 the last clear. A system that keeps ``m_result_tready`` high never sees it set. Releases before
 1.3 read it as 0.
+
+Bit 4 tells software that a frame has waited at the query port for at least one cycle of the query
+phase since reset or the last clear. Frames held back in the build phase, while the unit keeps
+``s_frame_tready`` low by design, do not set it, nor does a frame stream that is never held back.
+Releases before 1.5 read it as 0.
 
 ROWS and ROUND_TRIP
 -------------------
@@ -438,9 +448,13 @@ as 0.
 ID
 --
 
-ID reads 0x5741_5502 from release 1.3 and 0x5741_5501 in earlier releases. The upper three bytes
-spell "WAU" in ASCII and the low byte is the revision, which release 1.3 raised to 2 with STATUS
-bit 3.
+ID reads 0x5741_5503 from release 1.5, 0x5741_5502 in releases 1.3 and 1.4, and 0x5741_5501 in
+earlier releases. The upper three bytes spell "WAU" in ASCII and the low byte is the revision,
+which release 1.3 raised to 2 with STATUS bit 3 and release 1.5 to 3 with STATUS bit 4.
+
+Release 1.5 carries STATUS bit 4 and revision 3 as a metal-only change of release 1.4's layout
+(ECO 2): in the unit top's layout and hand-off views, and in the RTL as the change's patch, which
+make applies to a copy of release 1.4's RTL.
 
 Partition ports
 ===============
