@@ -132,3 +132,9 @@ eco-handoff: eco-layout
 	ln -sfn $(call flow_work,wau_bank) $(ECO)/flow/wau_bank
 	ln -sfn $(call flow_work,wau_query) $(ECO)/flow/wau_query
 	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO) CONSTRAINTS_DIR=$(ECO_SRC)/constraints
+
+# Picture of the ECO's top, with the spares that it used framed
+.PHONY: picture-eco
+picture-eco: eco-layout
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_OUT=$(BUILD)/picture/layout_eco.png \
+	  PICTURE_ARGS="--highlight-file $(ECO_TOP)/reports/eco_spares.txt --highlight-label 'spares used by ECO 2'"

@@ -391,6 +391,8 @@ def main():
     parser.add_argument("--no-routing", action="store_true")
     parser.add_argument("--no-regions", action="store_true")
     parser.add_argument("--highlight", help="regular expression of instance names to draw framed, on top")
+    parser.add_argument("--highlight-file",
+                        help="instance names to draw framed, the first field of each line ('#' lines skipped)")
     parser.add_argument("--highlight-label", default="highlighted cells", help="legend entry of --highlight")
     parser.add_argument("--partition-def", action="append", default=[], metavar="MASTER=DEF",
                         help="DEF of a partition master, whose spare cells are drawn in every instance of it")
@@ -399,10 +401,23 @@ def main():
     macros = read_lefs(args.lef)
     _, units, die, components = read_def(args.def_file)
     outline = tuple(value / units for value in die)
+    if args.highlight and args.highlight_file:
+        fail("give --highlight or --highlight-file, not both")
+    if args.highlight_file:
+        try:
+            with open(args.highlight_file) as names:
+                listed = [line.split()[0] for line in names if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            fail(f"cannot read {args.highlight_file}: {error}")
+        if not listed:
+            fail(f"{args.highlight_file} names no instance")
+        args.highlight = "^(" + "|".join(re.escape(name) for name in listed) + ")$"
     highlight = re.compile(args.highlight) if args.highlight else None
     partitions, cells, marked, top_spares = classify(components, macros, 1.0 / units, highlight)
     if highlight is not None and not marked:
         fail(f"no cell of {args.def_file} matches --highlight {args.highlight}")
+    if args.highlight_file and len(marked) != len(listed):
+        fail(f"{args.highlight_file} names {len(listed)} instances, and {len(marked)} of them are cells of {args.def_file}")
 
     # Spare cells of the partitions, moved to each instance's place in the top
     partition_defs = {}
