@@ -75,7 +75,8 @@ run-eco-layout:
 	cp $(eco_results)/6_final.v $(ECO_TOP)/final.v
 	cp $(eco_results)/6_final.odb $(ECO_TOP)/final.odb
 	cp $(eco_results)/6_0_start.def $(ECO_TOP)/start.def
-	cp $(eco_reports)/eco_figures.txt $(eco_reports)/eco_spares.txt $(eco_reports)/final_timing.rpt $(ECO_TOP)/reports/
+	cp $(eco_reports)/eco_figures.txt $(eco_reports)/eco_spares.txt $(eco_reports)/eco_spares_left.txt \
+	  $(eco_reports)/final_timing.rpt $(ECO_TOP)/reports/
 	$(PYTHON) flow/common/cell_counts.py $(ECO_TOP)/final.v > $(ECO_TOP)/final_counts.txt
 	ln -sfn ../wau_bank $(ECO)/wau_bank
 	ln -sfn ../wau_query $(ECO)/wau_query

@@ -379,6 +379,29 @@ chain_after $hold4 $hold3_reg
 close $chains
 close $report
 
+# The spares left near the APB slave: every free spare within 40 um of its address registers
+set left [open $::env(REPORTS_DIR)/eco_spares_left.txt w]
+puts $left "# spares left within 40 um of the APB slave's address registers, at ([format {%.2f, %.2f} {*}$address_place]) um"
+puts $left "# spare, cell, x, y (um), distance (um)"
+set rows {}
+dict for {kind insts} $spares {
+  foreach inst $insts {
+    if {[lsearch -exact $used $inst] >= 0} {
+      continue
+    }
+    lassign [center $inst] sx sy
+    set distance [expr {hypot($sx - [lindex $address_place 0], $sy - [lindex $address_place 1])}]
+    if {$distance <= 40.0} {
+      lappend rows [list $distance [format "%-26s %-22s %8.2f %8.2f %6.2f" [$inst getName] \
+        [[$inst getMaster] getName] $sx $sy $distance]]
+    }
+  }
+}
+foreach row [lsort -real -index 0 $rows] {
+  puts $left [lindex $row 1]
+}
+close $left
+
 # Every spare output that the ECO drives must be a used spare, and no start cell is touched
 foreach net $touched {
   foreach iterm [$net getITerms] {
