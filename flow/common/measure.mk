@@ -157,6 +157,14 @@ flat-timing:
 # against an earlier release's build folder. The top's DEF may lie elsewhere in it (an ECO's).
 FRAME_REF_TOP ?= $(FRAME_REF)/telesto_wau/final.def
 
+# The partitions' GDS, abstract LEF and Liberty views against an earlier build's (FRAME_REF)
+.PHONY: views-check
+views-check:
+	@test -n "$(FRAME_REF)" || { echo "views-check: FRAME_REF names no earlier build folder"; exit 1; }
+	status=0; for level in $(PARTITIONS); do \
+	  $(PYTHON) scripts/compare_views.py --level $$level --old $(FRAME_REF) --new $(BUILD) || status=1; \
+	done; exit $$status
+
 frame-check:
 	@test -n "$(FRAME_REF)" || { echo "frame-check: FRAME_REF names no earlier build folder"; exit 1; }
 	status=0; for level in $(PARTITIONS); do \
