@@ -427,3 +427,14 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,241
      - b2ceab1
      - release-1.4
+   * - 2026-12-24
+     - telesto_wau (ECO 2)
+     - release 1.5, ECO 2 on release 1.4's routed top in metal only, SIGNOFF PASS, release run PASS
+     - +67.0
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 62,241
+     - 070d134
+     - release-1.5
