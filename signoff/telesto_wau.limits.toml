@@ -70,3 +70,8 @@ max = 13
 [[goal]]
 figure = "die_area_um2"
 max = 84640
+
+# unit power on the workload run, release 1.6 and later
+[[goal]]
+figure = "power_mw"
+max = 115
