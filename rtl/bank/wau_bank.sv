@@ -121,6 +121,8 @@ module wau_bank (
 
   wau_sram_sp u_sram_lo0 (
     .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable[0]),
     .write_enable (sram_write),
     .addr         (sram_addr),
@@ -130,6 +132,8 @@ module wau_bank (
 
   wau_sram_sp u_sram_hi0 (
     .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable[0]),
     .write_enable (sram_write),
     .addr         (sram_addr),
@@ -139,6 +143,8 @@ module wau_bank (
 
   wau_sram_sp u_sram_lo1 (
     .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable[1]),
     .write_enable (sram_write),
     .addr         (sram_addr),
@@ -148,6 +154,8 @@ module wau_bank (
 
   wau_sram_sp u_sram_hi1 (
     .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable[1]),
     .write_enable (sram_write),
     .addr         (sram_addr),

@@ -11,6 +11,7 @@ module wau_outbuf #(
 ) (
   input  logic                         clk,
   input  logic                         rst_local_n,
+  input  logic                         scan_en,
 
   input  logic                         allocate,
   input  logic                         allocate_error,
@@ -221,6 +222,8 @@ module wau_outbuf #(
 
   wau_sram_2p u_sram (
     .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .read_enable  (read_fire),
     .read_addr    (read_slot_q),
     .read_data    (read_data),

@@ -284,6 +284,7 @@ module wau_query #(
   ) u_outbuf (
     .clk              (clk),
     .rst_local_n      (rst_local_n),
+    .scan_en          (scan_en),
     .allocate         (dispatch),
     .allocate_error   (dispatch_error),
     .allocate_closing (dispatch_closing),
