@@ -39,6 +39,46 @@ proc behind_gate {net} {
   }
 }
 
+# Memory clock pin behind a gate
+proc gated_memory_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  utl::error FLW 957 "gate [$gate getName] clocks no memory"
+}
+
+# Median clock arrival at the registers
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && $value > -1e6 && $value < 1e6} {
+      lappend arrivals $value
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 958 "no register clock pin has an arrival"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# A buffer of the tree's leaf master beside a tree buffer, from the tap net to the gate's clock pin
+proc tap_gate {gate clock_pin tap beside master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
 # Leaf nets of the free-running register tree, with the place of their driver. The spare flops'
 # clock pins sit on tie nets, which are no leaves.
 set leaves {}
@@ -67,6 +107,7 @@ foreach net [$block getNets] {
 # the same net, so that it is clocked with the registers. Hung on the leaf itself, the macro's
 # 25 fF pin slowed the clock edge at that leaf's registers past the slew limit, and a buffer at
 # the macro stretched the net above the leaf instead.
+set_propagated_clock [all_clocks]
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name old_net
@@ -86,6 +127,46 @@ foreach entry $::macro_clock_pins {
   }
   set leaf_buffer [[net_driver $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+
+  # A memory clock gate stays beside its macro. Its own buffer taps either the leaf's parent
+  # (placed beside the leaf buffer) or the net above it (beside the parent buffer), whichever
+  # brings the memory's clock closer to the registers' median arrival, because the gate and the
+  # wire to it take about as long as one to two tree buffers. The buffer keeps that wire off the
+  # tree's upper nets.
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set memory_pin [gated_memory_pin $gate]
+    set candidates [list $parent $leaf_buffer]
+    set parent_driver [net_driver $parent]
+    if {$parent_driver ne "NULL" && [[$parent_driver getInst] findITerm A] ne "NULL"} {
+      lappend candidates [[[$parent_driver getInst] findITerm A] getNet] [$parent_driver getInst]
+    }
+    set median [register_median]
+    set best ""
+    foreach {tap beside} $candidates {
+      lassign [tap_gate $gate $iterm $tap $beside [$leaf_buffer getMaster] "memory_clock_tap_$index"] buffer net
+      estimate_parasitics -placement
+      set offset [expr {[get_property $memory_pin arrival_max_rise] - $median}]
+      utl::info FLW 956 [format "clock tree: %s from %s would arrive %+.1f ps from the registers' median" \
+        $inst_name [$tap getName] [expr {$offset * [sta::time_ui_sta 1.0] * 1e12}]]
+      if {$best eq "" || abs($offset) < abs($best_offset)} {
+        set best [list $tap $beside]
+        set best_offset $offset
+      }
+      $iterm disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    lassign $best tap beside
+    tap_gate $gate $iterm $tap $beside [$leaf_buffer getMaster] "memory_clock_tap_$index"
+    utl::info FLW 954 [format "clock tree: gate %s/%s on its own buffer from %s, %+.1f ps from the registers' median" \
+      $inst_name $pin_name [$tap getName] [expr {$best_offset * [sta::time_ui_sta 1.0] * 1e12}]]
+    incr index
+    continue
+  }
+
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK

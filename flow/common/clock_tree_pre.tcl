@@ -37,6 +37,21 @@ foreach inst [$block getInsts] {
     if {[dict exists $register_clock_nets [$net getName]]} {
       lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
+      continue
+    }
+
+    # A gated memory clock: the gate's own clock pin comes off instead
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set gate_clock [$gate findITerm CLK]
+      set gate_net [$gate_clock getNet]
+      if {$gate_net ne "NULL"} {
+        lappend ::macro_clock_pins [list [$gate getName] CLK [$gate_net getName]]
+        $gate_clock disconnect
+      }
     }
   }
 }
