@@ -29,7 +29,7 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
-MEASURES := $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
+MEASURES := $(foreach level,$(PARTITIONS),measure-utilization-$(level) measure-memory-clocks-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
 measure: $(MEASURES)
@@ -131,6 +131,24 @@ measure-bad:
 	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
 	  $(call spare_lefs,wau_bank) --used $(MEASURE)/spares_bad_used.txt,"which is no spare gate or flop")
 	echo "measure-bad: every bad input failed as expected"
+
+# Gated memory clocks of each partition: arrival at the memory clock pins against the registers,
+# the gates' enable setup at the slow corner, and hold at the gates and memory inputs at both
+MEMCLK_MAX_OFFSET_PS ?= 25
+MEMCLK_MIN_SETUP_PS ?= 10
+MEMCLK_MIN_HOLD_PS ?= 5
+memclk_run = MEMCLK_LEVEL=$(1) MEMCLK_CORNER=$(2) MEMCLK_SDC=$(CONSTRAINTS_DIR)/$(1).func.sdc \
+  MEMCLK_LIBS="$(call cell_libs,$(CORNER_TAG_$(2))) $(call macro_libs,$(1))" \
+  MEMCLK_NETLIST=$(BUILD)/$(1)/final.v MEMCLK_SPEF=$(SPEF_$(1)) \
+  MEMCLK_MAX_OFFSET_PS=$(MEMCLK_MAX_OFFSET_PS) MEMCLK_MIN_SETUP_PS=$(MEMCLK_MIN_SETUP_PS) \
+  MEMCLK_MIN_HOLD_PS=$(MEMCLK_MIN_HOLD_PS) sta -no_init -no_splash -threads 2 -exit scripts/memory_clocks.tcl
+
+$(foreach level,$(PARTITIONS),measure-memory-clocks-$(level)): measure-memory-clocks-%:
+	mkdir -p $(MEASURE)
+	status=0; $(foreach corner,slow fast, \
+	  $(call memclk_run,$*,$(corner)) > $(MEASURE)/memory_clocks_$*_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|registers|memory inputs|u_)' $(MEASURE)/memory_clocks_$*_$(corner).log || \
+	    { tail -3 $(MEASURE)/memory_clocks_$*_$(corner).log; status=1; };) exit $$status
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
 # (placed netlists, missing parasitics) and says so.
