@@ -16,6 +16,11 @@ SPARE = 0x00857a
 SPARE_GROUP = "spare cells"
 SPARE_NAME = re.compile(r"spare_(c\d+)_")
 
+# Clock gates of the partitions' memories, drawn framed over the partitions
+MEMORY_GATE = 0xd0021b
+MEMORY_GATE_NAME = re.compile(r"u_sram\w*[./](u_clock_gate|u_read_gate|u_write_gate)[./]")
+MEMORY_GATE_FRAME = 3.0
+
 # Groups of the top's own cells by instance name, first match wins
 GROUPS = [
     (SPARE_GROUP, SPARE_NAME.pattern, SPARE),
@@ -221,8 +226,9 @@ def classify(components, macros, scale, highlight=None):
     return partitions, cells, marked, spares
 
 
-def partition_spares(path, master, macros):
-    """Spare cells of the partition master's DEF as (cluster, box) in um from its lower left corner."""
+def partition_cells(path, master, macros):
+    """Spare cells and memory clock gates of the partition master's DEF, each as a list of
+    (name or cluster, box) in um from its lower left corner."""
     design, units, die, components = read_def(path)
     if design != master:
         fail(f"{path} holds design {design}, not {master}")
@@ -231,20 +237,26 @@ def partition_spares(path, master, macros):
         fail(f"{path} is {width} x {height} um but {master} is {macros[master][0]} x {macros[master][1]} um "
              f"in its LEF, so the two come from different runs")
     spares = []
+    gates = []
     for name, cell, x, y, orient in components:
         named = SPARE_NAME.match(name)
-        if not named:
+        gate = MEMORY_GATE_NAME.search(name)
+        if not named and not gate:
             continue
         if cell not in macros:
-            fail(f"no LEF for {cell} of spare cell {name} in {path}")
+            fail(f"no LEF for {cell} of {name} in {path}")
         cell_width, cell_height, _ = macros[cell]
         if orient in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
         left, bottom = (x - die[0]) / units, (y - die[1]) / units
-        spares.append((named.group(1), (left, bottom, left + cell_width, bottom + cell_height)))
+        bounds = (left, bottom, left + cell_width, bottom + cell_height)
+        if named:
+            spares.append((named.group(1), bounds))
+        else:
+            gates.append((name, bounds))
     if not spares:
         fail(f"{path} has no spare cells")
-    return spares
+    return spares, gates
 
 
 def cluster_centres(spares):
@@ -431,11 +443,13 @@ def main():
     spare_cells = [bounds for _, bounds in top_spares]
     spare_centres = cluster_centres(top_spares)
     spare_counts = [("top", 1, len(top_spares), len(spare_centres))] if top_spares else []
+    memory_gates = []
+    gate_counts = []
     for master, path in partition_defs.items():
         instances = [(name, x, y, orient) for name, cell, x, y, orient in components if cell == master]
         if not instances:
             fail(f"no instance of {master} in {args.def_file}")
-        spares = partition_spares(path, master, macros)
+        spares, gates = partition_cells(path, master, macros)
         centres = cluster_centres(spares)
         for name, x, y, orient in instances:
             if orient != "N":
@@ -444,7 +458,11 @@ def main():
             spare_cells.extend((left + dx, bottom + dy, right + dx, top + dy)
                                for _, (left, bottom, right, top) in spares)
             spare_centres.extend((cx + dx, cy + dy) for cx, cy in centres)
+            memory_gates.extend((left + dx, bottom + dy, right + dx, top + dy)
+                                for _, (left, bottom, right, top) in gates)
         spare_counts.append((master, len(instances), len(spares), len(centres)))
+        if gates:
+            gate_counts.append((master, len(instances), len(gates)))
     regions, region_names = ({}, []) if args.no_regions else read_regions(args.geometry)
     for name, bounds in partitions:
         expected = regions.get(name)
@@ -466,6 +484,8 @@ def main():
     # Spares go over the halo of the partition names, so that a cluster under a name still shows
     group_shapes[SPARE_GROUP] = scene.layer(SPARE)
     spare_frame_shapes = scene.layer(SPARE, filled=False, width=2)
+    gate_shapes = scene.layer(MEMORY_GATE)
+    gate_frame_shapes = scene.layer(MEMORY_GATE, filled=False, width=2)
     marked_shapes = scene.layer(HIGHLIGHT)
     marked_frame_shapes = scene.layer(HIGHLIGHT, filled=False, width=2)
     text_shapes = scene.layer(TEXT)
@@ -484,6 +504,11 @@ def main():
         group_shapes[SPARE_GROUP].insert(box(*bounds))
     for x, y in spare_centres:
         spare_frame_shapes.insert(box(x - SPARE_FRAME, y - SPARE_FRAME, x + SPARE_FRAME, y + SPARE_FRAME))
+    for left, bottom, right, top in memory_gates:
+        gate_shapes.insert(box(left, bottom, right, top))
+        x, y = (left + right) / 2, (bottom + top) / 2
+        gate_frame_shapes.insert(box(x - MEMORY_GATE_FRAME, y - MEMORY_GATE_FRAME,
+                                     x + MEMORY_GATE_FRAME, y + MEMORY_GATE_FRAME))
     for left, bottom, right, top in marked:
         marked_shapes.insert(box(left, bottom, right, top))
         x, y = (left + right) / 2, (bottom + top) / 2
@@ -500,6 +525,10 @@ def main():
         counts = ", ".join(f"{clusters} {level}" if instances == 1 else f"{instances} x {clusters} {level}"
                            for level, instances, _, clusters in spare_counts)
         entries.append((f"spare cell clusters ({counts})", group_shapes[SPARE_GROUP]))
+    if gate_counts:
+        counts = ", ".join(f"{gates} {level}" if instances == 1 else f"{instances} x {gates} {level}"
+                           for level, instances, gates in gate_counts)
+        entries.append((f"memory clock gates, framed ({counts})", gate_shapes))
     if marked:
         entries.append((f"{args.highlight_label}, framed", marked_shapes))
     draw_legend(entries, outline[0], outline[2], lowest, text_shapes)
@@ -514,6 +543,8 @@ def main():
     for level, instances, count, clusters in spare_counts:
         each = "" if instances == 1 else f" in each of {instances} instances"
         print(f"  spares of {level}: {clusters} clusters, {count} cells{each}")
+    for level, instances, gates in gate_counts:
+        print(f"  memory clock gates of {level}: {gates} in each of {instances} instances")
     print(f"  partitions: {' '.join(sorted(name for name, _ in partitions))}")
 
 
