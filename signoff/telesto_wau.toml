@@ -118,6 +118,15 @@ to = ["u_apb.stall_q"]
 modes = ["func"]
 reason = "rst_n reaches the stall flop only through the core reset synchronizer's clear, which forces m_result_tvalid low at once; the same fall clears the APB slave's local reset register at once, which holds the stall flop's input at 0 for the whole reset, and the release comes from the synchronizer's clocked output"
 
+# The frame stall flop samples s_frame_tready, which the core reset synchronizer's output gates,
+# and query_active, which the ingest resets at a clk edge
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_apb.frame_stall_q"]
+modes = ["func"]
+reason = "rst_n reaches the frame stall flop only through the core reset synchronizer's clear, which forces s_frame_tready low at once; that can raise the stall term rather than clear it, because query_active falls only at the first clk edge of the reset and s_frame_tvalid is a free input; the same fall clears the APB slave's local reset register at once, which holds the flop's input at 0 for the whole reset, so an edge that catches the brief rise is followed by edges that clear the flop well before the release, and the release comes from the synchronizer's clocked output"
+
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
@@ -136,16 +145,16 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test mode pin, held at 0 in use and at 1 for the whole test"
 
-# The APB registers take only bits 3:0 of a write
+# The APB registers take only bits 4:0 of a write
 [[allow]]
 what = "unread_input"
 names = [
-    "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+    "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
     "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
     "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
     "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
 ]
-reason = "no writable APB register field is wider than four bits, so the APB slave reads only bits 3:0 of a write"
+reason = "no writable APB register field is wider than five bits, so the APB slave reads only bits 4:0 of a write"
 
 # Scan chains are stitched after the floorplan. Functional mode holds scan_en low, and the shift
 # mode is the project's own to test.

@@ -121,6 +121,7 @@ module telesto_wau
     .query_active         (query_active),
     .rows                 (ctl_rows),
     .result_stall         (m_result_tvalid & ~m_result_tready),
+    .frame_stall          (query_active & s_frame_tvalid & ~s_frame_tready),
     .ctl_clear_errors     (ctl_clear_errors),
     .ctl_clear_round_trip (ctl_clear_round_trip),
     .ctl_range_error      (ctl_range_error),

@@ -30,6 +30,7 @@ module wau_apb
   input  logic        query_active,
   input  logic [12:0] rows,
   input  logic        result_stall,
+  input  logic        frame_stall,
 
   output logic        ctl_clear_errors,
   output logic        ctl_clear_round_trip,
@@ -38,7 +39,7 @@ module wau_apb
   input  logic [7:0]  ctl_round_trip
 );
 
-  localparam logic [31:0] UNIT_ID = 32'h5741_5502;
+  localparam logic [31:0] UNIT_ID = 32'h5741_5503;
 
   localparam logic [9:0] WORD_CTRL       = 10'h000;
   localparam logic [9:0] WORD_STATUS     = 10'h001;
@@ -109,7 +110,7 @@ module wau_apb
   logic        ack_sync;
   logic        start;
   logic [11:0] hold_addr_q;
-  logic [3:0]  hold_wdata_q;
+  logic [4:0]  hold_wdata_q;
   logic        hold_write_q;
   logic [31:0] core_rdata_q;
   logic        core_error_q;
@@ -182,7 +183,7 @@ module wau_apb
   always_ff @(posedge pclk) begin
     if (start) begin
       hold_addr_q  <= apb_paddr;
-      hold_wdata_q <= apb_pwdata[3:0];
+      hold_wdata_q <= apb_pwdata[4:0];
       hold_write_q <= apb_pwrite;
     end
   end
@@ -244,6 +245,7 @@ module wau_apb
   logic        range_error_q;
   logic        tlast_error_q;
   logic        stall_q;
+  logic        frame_stall_q;
   logic [7:0]  round_trip_q;
 
   assign word       = hold_addr_q[11:2];
@@ -253,7 +255,8 @@ module wau_apb
   assign op_refused = hold_write_q & (word == WORD_CTRL) & (hold_wdata_q[1:0] == 2'd3);
   assign error      = ~mapped | op_refused;
 
-  assign status = {22'd0, build_active, query_active, 4'd0, stall_q, tlast_error_q, range_error_q, overflow_q};
+  assign status = {22'd0, build_active, query_active,
+                   3'd0, frame_stall_q, stall_q, tlast_error_q, range_error_q, overflow_q};
 
   always_comb begin
     case (word)
@@ -301,6 +304,16 @@ module wau_apb
       stall_q <= 1'b1;
     end else if (write && word == WORD_STATUS && hold_wdata_q[3]) begin
       stall_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      frame_stall_q <= 1'b0;
+    end else if (frame_stall) begin
+      frame_stall_q <= 1'b1;
+    end else if (write && word == WORD_STATUS && hold_wdata_q[4]) begin
+      frame_stall_q <= 1'b0;
     end
   end
 

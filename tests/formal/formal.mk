@@ -10,7 +10,7 @@ FORMAL_SBY_gather := lane_shadow
 FORMAL_SBY_arrival := write_arrival
 FORMAL_SBY_apb := stall_flag
 FORMAL_BAD := issue.slow_bank gather.no_store arrival.two_banks arrival.early_arrival \
-  apb.clear_wins apb.not_sticky
+  apb.clear_wins apb.not_sticky apb.frame_clear_wins
 
 # Checked copies are made from the RTL at every run. A patch whose context no longer matches
 # the RTL is refused (no fuzz), and the run fails. The copy goes to standard output because
@@ -41,6 +41,7 @@ define formal_copy_apb
 	$(FORMAL_PATCH) rtl/top/wau_apb.sv tests/formal/apb/wau_apb.patch > $(1)/wau_apb.sv
 	$(FORMAL_PATCH) $(1)/wau_apb.sv tests/formal/apb/clear_wins.patch > $(1)/wau_apb_clear_wins.sv
 	$(FORMAL_PATCH) $(1)/wau_apb.sv tests/formal/apb/not_sticky.patch > $(1)/wau_apb_not_sticky.sv
+	$(FORMAL_PATCH) $(1)/wau_apb.sv tests/formal/apb/frame_clear_wins.patch > $(1)/wau_apb_frame_clear_wins.sv
 	cp rtl/common/wau_pkg.sv rtl/common/wau_sync.sv $(1)/
 endef
 
