@@ -218,7 +218,7 @@ signoff: $(addprefix final-,$(LEVELS))
 	$(MAKE) --no-print-directory signoff-wau_bank
 	$(MAKE) --no-print-directory signoff-wau_query
 	$(MAKE) --no-print-directory signoff-telesto_wau
-	$(MAKE) --no-print-directory $(addprefix run-scan-sim-,$(SCAN_LEVELS)) xcheck
+	$(MAKE) --no-print-directory $(addprefix run-scan-sim-,$(SCAN_LEVELS)) xcheck strobe-check
 	$(MAKE) -k --no-print-directory measure flat-timing
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory eco-checks

@@ -116,3 +116,35 @@ xcheck-bad:
 	test "$$(cat $(XCHECK_DIR)/bad/sim.status)" != 0
 	grep -q '^FAIL s_row_tready: unknown' $(XCHECK_DIR)/bad/sim.log
 	echo "xcheck-bad: missing reset of $(XCHECK_BAD_REGISTER) caught"
+
+# The APB slave's decoded access strobes, kept as named nets so that a change in the metal layers
+# can tap them. Each must be present by name in the synthesized netlist and in the routed one (the
+# placed one before routing).
+STROBE_RTL := rtl/top/wau_apb.sv
+STROBE_INSTANCE := u_apb
+STROBES := read_ctrl read_status read_rows read_round_trip read_id \
+  write_ctrl write_status write_round_trip
+STROBE_NETLISTS = $(BUILD)/telesto_wau/synth.v \
+  $(firstword $(wildcard $(BUILD)/telesto_wau/final.v) $(BUILD)/telesto_wau/placed.v)
+STROBE_DIR := $(BUILD)/strobe_check
+strobe_check = $(PYTHON) scripts/check_strobes.py --rtl $(STROBE_RTL) --instance $(STROBE_INSTANCE) \
+  $(addprefix --strobe ,$(STROBES)) $(addprefix --netlist ,$(1))
+
+.PHONY: strobe-check strobe-check-bad
+
+strobe-check:
+	$(call strobe_check,$(STROBE_NETLISTS))
+
+# The check must fail on a copy of the synthesized netlist with one strobe renamed
+STROBE_BAD := write_status
+
+strobe-check-bad:
+	rm -rf $(STROBE_DIR) && mkdir -p $(STROBE_DIR)
+	sed 's/\\$(STROBE_INSTANCE)\.$(STROBE_BAD) /\\$(STROBE_INSTANCE).$(STROBE_BAD)_renamed /' \
+	  $(BUILD)/telesto_wau/synth.v > $(STROBE_DIR)/synth.v
+	! cmp -s $(BUILD)/telesto_wau/synth.v $(STROBE_DIR)/synth.v
+	! $(call strobe_check,$(STROBE_DIR)/synth.v $(lastword $(STROBE_NETLISTS))) > $(STROBE_DIR)/bad.txt
+	cat $(STROBE_DIR)/bad.txt
+	grep -q '^FAIL strobes $(STROBE_DIR)/synth.v: $(STROBE_INSTANCE).$(STROBE_BAD) missing$$' $(STROBE_DIR)/bad.txt
+	[ $$(grep -c '^FAIL' $(STROBE_DIR)/bad.txt) = 1 ]
+	echo "strobe-check-bad: renamed strobe $(STROBE_BAD) caught"

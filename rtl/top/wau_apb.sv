@@ -237,6 +237,7 @@ module wau_apb
   logic        aligned;
   logic        mapped;
   logic        write;
+  logic        read;
   logic        op_refused;
   logic        error;
   logic [31:0] status;
@@ -252,28 +253,48 @@ module wau_apb
   assign aligned    = (hold_addr_q[1:0] == 2'b00);
   assign mapped     = aligned & (word <= WORD_ID);
   assign write      = access & hold_write_q & mapped;
+  assign read       = access & ~hold_write_q & aligned;
   assign op_refused = hold_write_q & (word == WORD_CTRL) & (hold_wdata_q[1:0] == 2'd3);
   assign error      = ~mapped | op_refused;
+
+  // access strobes
+  // Every register's read select and write strobe is a kept net, so that a change in the metal
+  // layers can tap a decoded access instead of building one again from the address and control
+  // bits. ROWS and ID take no write, so they have no write strobe: the layout flow removes a
+  // net that drives nothing.
+  (* keep *) logic read_ctrl;
+  (* keep *) logic read_status;
+  (* keep *) logic read_rows;
+  (* keep *) logic read_round_trip;
+  (* keep *) logic read_id;
+  (* keep *) logic write_ctrl;
+  (* keep *) logic write_status;
+  (* keep *) logic write_round_trip;
+
+  assign read_ctrl        = read & (word == WORD_CTRL);
+  assign read_status      = read & (word == WORD_STATUS);
+  assign read_rows        = read & (word == WORD_ROWS);
+  assign read_round_trip  = read & (word == WORD_ROUND_TRIP);
+  assign read_id          = read & (word == WORD_ID);
+  assign write_ctrl       = write & (word == WORD_CTRL);
+  assign write_status     = write & (word == WORD_STATUS);
+  assign write_round_trip = write & (word == WORD_ROUND_TRIP);
 
   assign status = {22'd0, build_active, query_active,
                    3'd0, frame_stall_q, stall_q, tlast_error_q, range_error_q, overflow_q};
 
-  always_comb begin
-    case (word)
-      WORD_CTRL:       read_value = {30'd0, ctrl_op};
-      WORD_STATUS:     read_value = status;
-      WORD_ROWS:       read_value = {19'd0, rows};
-      WORD_ROUND_TRIP: read_value = {24'd0, round_trip_q};
-      WORD_ID:         read_value = UNIT_ID;
-      default:         read_value = '0;
-    endcase
-  end
+  // A write or an error selects no register, so it returns zero.
+  assign read_value = ({32{read_ctrl}}       & {30'd0, ctrl_op})
+                    | ({32{read_status}}     & status)
+                    | ({32{read_rows}}       & {19'd0, rows})
+                    | ({32{read_round_trip}} & {24'd0, round_trip_q})
+                    | ({32{read_id}}         & UNIT_ID);
 
   // The read data and error flag have no reset, as the pclk side may sample them while
   // the core is being reset.
   always_ff @(posedge clk) begin
     if (access) begin
-      core_rdata_q <= (hold_write_q | error) ? 32'd0 : read_value;
+      core_rdata_q <= read_value;
       core_error_q <= error;
     end
   end
@@ -282,7 +303,7 @@ module wau_apb
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       ctrl_op <= OP_SUM;
-    end else if (write && word == WORD_CTRL && !op_refused) begin
+    end else if (write_ctrl && !op_refused) begin
       ctrl_op <= hold_wdata_q[1:0];
     end
   end
@@ -292,7 +313,7 @@ module wau_apb
       overflow_q <= 1'b0;
     end else if (overflow_event) begin
       overflow_q <= 1'b1;
-    end else if (write && word == WORD_STATUS && hold_wdata_q[0]) begin
+    end else if (write_status && hold_wdata_q[0]) begin
       overflow_q <= 1'b0;
     end
   end
@@ -302,7 +323,7 @@ module wau_apb
       stall_q <= 1'b0;
     end else if (result_stall) begin
       stall_q <= 1'b1;
-    end else if (write && word == WORD_STATUS && hold_wdata_q[3]) begin
+    end else if (write_status && hold_wdata_q[3]) begin
       stall_q <= 1'b0;
     end
   end
@@ -312,7 +333,7 @@ module wau_apb
       frame_stall_q <= 1'b0;
     end else if (frame_stall) begin
       frame_stall_q <= 1'b1;
-    end else if (write && word == WORD_STATUS && hold_wdata_q[4]) begin
+    end else if (write_status && hold_wdata_q[4]) begin
       frame_stall_q <= 1'b0;
     end
   end
@@ -325,8 +346,8 @@ module wau_apb
       tlast_error_q        <= 1'b0;
       round_trip_q         <= '0;
     end else begin
-      ctl_clear_errors     <= write & (word == WORD_STATUS) & (hold_wdata_q[1] | hold_wdata_q[2]);
-      ctl_clear_round_trip <= write & (word == WORD_ROUND_TRIP);
+      ctl_clear_errors     <= write_status & (hold_wdata_q[1] | hold_wdata_q[2]);
+      ctl_clear_round_trip <= write_round_trip;
       range_error_q        <= ctl_range_error;
       tlast_error_q        <= ctl_tlast_error;
       round_trip_q         <= ctl_round_trip;
