@@ -208,17 +208,14 @@ LEVELS := $(PARTITIONS) telesto_wau
 # Hand-off views of every level
 include flow/common/handoff.mk
 include flow/common/docs.mk
-include eco/eco.mk
 
 .PHONY: signoff
 
 # Every level from the RTL to GDS, the whole sign-off of each, one after the other, then the
-# project's own checks and measurements, and last the ECO on the routed top with its own
+# project's own checks and measurements
 signoff: $(addprefix final-,$(LEVELS))
 	$(MAKE) --no-print-directory signoff-wau_bank
 	$(MAKE) --no-print-directory signoff-wau_query
 	$(MAKE) --no-print-directory signoff-telesto_wau
 	$(MAKE) --no-print-directory $(addprefix run-scan-sim-,$(SCAN_LEVELS)) xcheck strobe-check
 	$(MAKE) -k --no-print-directory measure flat-timing
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory eco-checks

@@ -93,8 +93,7 @@ $(addprefix run-scan-sim-bad-,$(SCAN_LEVELS)): run-scan-sim-bad-%:
 
 # Four-state reset check of the RTL top. The clock gate wrapper instantiates the kit's ICG
 # cell, whose model is taken from the kit.
-XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
-XCHECK_SOURCES = $(RTL_telesto_wau) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv $(XCHECK_BENCH)
+XCHECK_SOURCES = $(RTL_telesto_wau) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv
 XCHECK_CELLS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 xcheck:

@@ -73,7 +73,6 @@ endef
 
 handoff: $(addprefix final-,$(HANDOFF_LEVELS))
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory eco-handoff
 
 handoff-views:
 	rm -rf $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))

@@ -29,10 +29,9 @@ OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
-MEASURES := $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
+measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
   measure-channels measure-tracks measure-ir measure-query-legs
-measure: $(MEASURES)
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
@@ -45,10 +44,8 @@ $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 # Spare cells: their spread over the standard cells, and their tied inputs and open outputs
 spare_lefs = $(addprefix --lef ,$(call level_lefs,$(1)))
 
-# An ECO's layout names the spares that it took into the logic in SPARES_USED_<level>.
 $(foreach level,$(LEVELS),measure-spares-$(level)): measure-spares-%:
-	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*) \
-	  $(if $(SPARES_USED_$*),--used $(SPARES_USED_$*))
+	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*)
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
 query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
@@ -127,9 +124,6 @@ measure-bad:
 	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: floating input")
 	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(MEASURE)/spares_bad_output.def \
 	  $(call spare_lefs,wau_bank),"FAIL spares wau_bank: connected output")
-	echo "input163 is a bank cell, no spare" > $(MEASURE)/spares_bad_used.txt
-	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
-	  $(call spare_lefs,wau_bank) --used $(MEASURE)/spares_bad_used.txt,"which is no spare gate or flop")
 	echo "measure-bad: every bad input failed as expected"
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
@@ -154,7 +148,7 @@ flat-timing:
 	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; };)) exit $$status
 
 # Outline, pins, pin order and abstracts of every level, and the top's partition places and rows,
-# against an earlier release's build folder. The top's DEF may lie elsewhere in it (an ECO's).
+# against an earlier release's build folder. The top's DEF may lie elsewhere in it.
 FRAME_REF_TOP ?= $(FRAME_REF)/telesto_wau/final.def
 
 # The partitions' GDS, abstract LEF and Liberty views against an earlier build's (FRAME_REF)

@@ -13,4 +13,4 @@ PICTURE_PARTITION_DEFS = $(foreach level,$(PARTITIONS),$(level)=$(call picture_d
 picture:
 	$(PYTHON) scripts/layout_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  $(addprefix --partition-def ,$(PICTURE_PARTITION_DEFS)) \
-	  --geometry flow/common/unit_geometry.tcl --out $(PICTURE_OUT) $(PICTURE_ARGS)
+	  --geometry flow/common/unit_geometry.tcl --out $(PICTURE_OUT)
