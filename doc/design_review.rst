@@ -8,7 +8,7 @@ no requirement was eased. DR-01 to DR-14 are the findings of that review, as kep
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
 from the first layouts, DR-23 to DR-31 from the closure runs, and DR-32 and DR-33 from the
-respin of release 1.4, and DR-34 from ECO 2. The
+respin of release 1.4, DR-34 from ECO 2, and DR-35 from its fold into the RTL. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -332,10 +332,25 @@ Verification.
        the cells near the slave, against 15 um in the spare measure. The plan's clusters, one gate
        of each kind, serve patches of three or four gates.
      - medium
-     - Open. Release 1.5 is signed off with the miss listed (``eco-spares`` in the pending list).
-       A later respin can widen the clusters round the APB slave, or decode the register address
-       once for every register so that a new bit costs a few gates.
-     - ``make eco-checks`` (spares left after ECO 2)
+     - Release 1.5 was signed off with the miss listed (``eco-spares`` in the pending list). From
+       release 1.6 the base layers are laid out again with ECO 2 in the RTL (DR-35), so every
+       cluster is whole. The APB slave keeps the read select and write strobe of each register as
+       a named net of the netlist (``u_apb.read_status``, ``u_apb.write_status`` and so on), so a
+       later change of the metal layers taps a decoded access and a new bit costs a few gates.
+     - ``make measure`` (spare cells of each level), ``make strobe-check``
+   * - DR-35
+     - Release 1.5 carried STATUS bit 4 (frame stall), ID revision 3 and the fifth write data
+       holding bit only as ECO 2, a metal-only patch on release 1.4's routed top, and its sign-off
+       crossings found the two spare flops that hold the new bits by the nets on their outputs. A
+       respin of the base layers that left the ECO out of the RTL would lose a signed-off function.
+     - medium
+     - ECO 2 was signed off in release 1.5, and a base-layer respin carries every signed-off ECO in
+       the RTL. From release 1.6 the RTL, the constraints, the reset check, the formal proofs and
+       the top's sign-off configuration hold the change, with the function of release 1.5. The
+       sign-off crossings name the RTL registers again (``u_apb.hold_wdata_q``,
+       ``u_apb.frame_stall_q``), and the ECO's patches, layout script and sign-off configuration
+       are no longer part of the build.
+     - ``wau_tb`` (all twelve runs), ``make formal`` (APB stall flags), sign-off of the top
 
 Noted items
 ===========

@@ -103,10 +103,10 @@ Hand-off views and corners
 level. From release 1.4 the unit top carries STATUS bit 3 and ID revision 2 (in the interface
 specification) in its RTL and layout, and every level carries spare-cell clusters (in the
 specification under Spare cells). The outline, pins and pin order of every level are release
-1.3's. Release 1.5 adds STATUS bit 4 and ID revision 3 to the unit top by ECO 2, a change of its
-wires and vias below M7 alone: ``make handoff`` writes the ECO's views of the unit into
-``build/eco/handoff`` beside the base views in ``build/handoff``, and the partitions' views are
-the same in both. Use the ECO's views for release 1.5. The SRAM macros have typical-only timing views, which are derated by 10% at every corner, so the
+1.3's. Release 1.5 added STATUS bit 4 and ID revision 3 to the unit top by ECO 2, a change of its
+wires and vias below M7 alone, and its views of the unit were the ECO's. From release 1.6 the
+change is in the RTL and layout of the unit, and ``make handoff`` writes one set of views. The
+SRAM macros have typical-only timing views, which are derated by 10% at every corner, so the
 block's timing views carry estimates on every path through a macro. The bus plan and the partition
 budgets are part of the hand-off.
 

@@ -453,8 +453,7 @@ earlier releases. The upper three bytes spell "WAU" in ASCII and the low byte is
 which release 1.3 raised to 2 with STATUS bit 3 and release 1.5 to 3 with STATUS bit 4.
 
 Release 1.5 carries STATUS bit 4 and revision 3 as a metal-only change of release 1.4's layout
-(ECO 2): in the unit top's layout and hand-off views, and in the RTL as the change's patch, which
-make applies to a copy of release 1.4's RTL.
+(ECO 2), in the unit top's layout and hand-off views. From release 1.6 they are part of the RTL.
 
 Partition ports
 ===============

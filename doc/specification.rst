@@ -1162,6 +1162,14 @@ or under 3 ps of wire delay and some 20 ps through an ``xp33`` gate at the slow 
 three or four spare gates then costs about a tenth of the 889 ps period, so it can be routed on
 the lower metals alone and meets timing wherever its inputs have that much slack.
 
+A patch stays that small only where it can tap decoded signals. The APB slave therefore keeps
+the read select and write strobe of each register as named nets (``u_apb.read_ctrl`` to
+``u_apb.read_id``, ``u_apb.write_ctrl``, ``u_apb.write_status`` and ``u_apb.write_round_trip``),
+each the access decode of one word. A new STATUS bit, for example, takes ``u_apb.write_status``
+for its clear and ``u_apb.read_status`` for its read data, a few gates in all, where ECO 2 had
+to decode the access again from 13 address and control literals. ``make strobe-check`` fails
+unless every one of these nets is present by name in the top's synthesized and routed netlists.
+
 Insertion
 ---------
 
