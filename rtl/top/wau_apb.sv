@@ -284,11 +284,14 @@ module wau_apb
                    3'd0, frame_stall_q, stall_q, tlast_error_q, range_error_q, overflow_q};
 
   // A write or an error selects no register, so it returns zero.
-  assign read_value = ({32{read_ctrl}}       & {30'd0, ctrl_op})
-                    | ({32{read_status}}     & status)
-                    | ({32{read_rows}}       & {19'd0, rows})
-                    | ({32{read_round_trip}} & {24'd0, round_trip_q})
-                    | ({32{read_id}}         & UNIT_ID);
+  always_comb begin
+    read_value = '0;
+    if (read_ctrl)       read_value = {30'd0, ctrl_op};
+    if (read_status)     read_value = status;
+    if (read_rows)       read_value = {19'd0, rows};
+    if (read_round_trip) read_value = {24'd0, round_trip_q};
+    if (read_id)         read_value = UNIT_ID;
+  end
 
   // The read data and error flag have no reset, as the pclk side may sample them while
   // the core is being reset.
