@@ -98,6 +98,7 @@ expect_fail = ! $(1) > $(MEASURE)/bad.txt 2>&1; cat $(MEASURE)/bad.txt; \
 
 measure-bad:
 	mkdir -p $(MEASURE)
+	$(call expect_fail,$(call memclk_run,wau_bank,slow,0),"more than 0 ps" "FAIL memory clocks wau_bank slow")
 	$(call expect_fail,$(PYTHON) scripts/measure_utilization.py --level wau_bank --def $(BAD_BANK) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,wau_bank)),"FAIL utilization wau_bank: 45.5%")
 	$(call expect_fail,$(PYTHON) scripts/measure_slvt.py --level wau_bank --def $(BAD_BANK),"FAIL slvt wau_bank: 66.7%")
@@ -134,7 +135,7 @@ MEMCLK_MIN_HOLD_PS ?= 5
 memclk_run = MEMCLK_LEVEL=$(1) MEMCLK_CORNER=$(2) MEMCLK_SDC=$(CONSTRAINTS_DIR)/$(1).func.sdc \
   MEMCLK_LIBS="$(call cell_libs,$(CORNER_TAG_$(2))) $(call macro_libs,$(1))" \
   MEMCLK_NETLIST=$(BUILD)/$(1)/final.v MEMCLK_SPEF=$(SPEF_$(1)) \
-  MEMCLK_MAX_OFFSET_PS=$(MEMCLK_MAX_OFFSET_PS) MEMCLK_MIN_SETUP_PS=$(MEMCLK_MIN_SETUP_PS) \
+  MEMCLK_MAX_OFFSET_PS=$(if $(3),$(3),$(MEMCLK_MAX_OFFSET_PS)) MEMCLK_MIN_SETUP_PS=$(MEMCLK_MIN_SETUP_PS) \
   MEMCLK_MIN_HOLD_PS=$(MEMCLK_MIN_HOLD_PS) sta -no_init -no_splash -threads 2 -exit scripts/memory_clocks.tcl
 
 $(foreach level,$(PARTITIONS),measure-memory-clocks-$(level)): measure-memory-clocks-%:
