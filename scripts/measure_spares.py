@@ -12,10 +12,10 @@ from measure_common import (MeasureError, cell_kind, components, net_connections
 
 LIMIT_UM = 15.0
 
-# Spare cells by the last part of their name: function class and master without its Vt suffix
+# Spare cells by the last part of their name, less the letter that tells copies of a kind in one
+# cluster apart (inv_a, nand2_b): function class and master without its Vt suffix
 SPARE_CELLS = {
-    "inv_a": ("inv", "INVx1"),
-    "inv_b": ("inv", "INVx1"),
+    "inv": ("inv", "INVx1"),
     "nand2": ("nand2", "NAND2xp5"),
     "nor2": ("nor2", "NOR2xp33"),
     "aoi21": ("aoi21", "AOI21xp5"),
@@ -28,7 +28,7 @@ SPARE_CELLS = {
 KINDS = list(dict.fromkeys(kind for kind, _ in SPARE_CELLS.values() if kind != "tie"))
 
 SPARE_PREFIX = "spare_"
-SPARE_NAME = re.compile(r"spare_(c\d+)_([a-z0-9_]+)$")
+SPARE_NAME = re.compile(r"spare_(c\d+)_([a-z0-9]+)(?:_[a-z])?$")
 SPARE_MASTER = re.compile(r"(\w+)_ASAP7_75t_(L|R|SL)$")
 
 Spare = collections.namedtuple("Spare", "name master cluster kind centre area")
@@ -209,12 +209,41 @@ def pin_problems(design, spares, pins):
     return problems
 
 
+def draw(spares, cells, path, requests):
+    """Takes the spares that a change near a module would use, as --used does, and returns them. Each
+    kind is taken nearest the mean of the module's cells first, which empties the clusters over it."""
+    if not path or not requests:
+        raise MeasureError("--draw-near and --draw go together")
+    members = [(x, y) for name, x, y in cells if re.match(rf"{re.escape(path)}[./]", name)]
+    if not members:
+        raise MeasureError(f"no placed cell of {path} to draw spares near")
+    mean_x = sum(x for x, _ in members) / len(members)
+    mean_y = sum(y for _, y in members) / len(members)
+    drawn = []
+    for request in requests:
+        kind, _, count = request.partition("=")
+        if kind not in KINDS or not count.isdigit() or int(count) == 0:
+            raise MeasureError(f"--draw {request} is not KIND=COUNT with a kind of {', '.join(KINDS)}")
+        candidates = sorted((spare for spare in spares.values() if spare.kind == kind),
+                            key=lambda spare: math.hypot(spare.centre[0] - mean_x, spare.centre[1] - mean_y))
+        if len(candidates) < int(count):
+            raise MeasureError(f"--draw {request}: the level has {len(candidates)} {kind} spares")
+        for spare in candidates[:int(count)]:
+            drawn.append(spares.pop(spare.name))
+            cells.append((spare.name, *spare.centre))
+    return drawn
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and partition LEFs")
     parser.add_argument("--used", help="spares that an ECO has taken into the logic, one name a line first")
+    parser.add_argument("--draw-near", metavar="PATH",
+                        help="module path (u_apb) whose placed cells a change of --draw's size joins")
+    parser.add_argument("--draw", action="append", default=[], metavar="KIND=COUNT",
+                        help="spares of a kind that the change takes, nearest the mean of --draw-near's cells first")
     args = parser.parse_args()
 
     try:
@@ -231,6 +260,7 @@ def main():
                     raise MeasureError(f"{args.used} names {name}, which is no spare gate or flop of the level")
                 used.append(spares.pop(name))
                 cells.append((name, *used[-1].centre))
+        drawn = draw(spares, cells, args.draw_near, args.draw) if args.draw_near or args.draw else []
         problems = pin_problems(design, spares, pins) if spares else []
         spread = distances(cells, spares) if spares and cells else {}
     except (MeasureError, OSError, ValueError, IndexError, KeyError) as error:
@@ -252,11 +282,14 @@ def main():
     # Counts and areas
     stage = "final" if any("ROUTED" in words for _, words in design["NETS"]) else "placed"
     clusters = {spare.cluster for spare in spares.values()}
+    sizes = collections.Counter(spare.cluster for spare in (*spares.values(), *used, *drawn)
+                                if spare.kind != "tie")
     count = collections.Counter(spare.kind for spare in spares.values())
     area = collections.Counter()
     for spare in spares.values():
         area[spare.kind] += spare.area
-    print(f"spares {args.level} ({stage}, {args.def_path}): {len(clusters)} clusters, "
+    print(f"spares {args.level} ({stage}, {args.def_path}): {len(clusters)} clusters "
+          f"({', '.join(f'{number} of {size} spares' for size, number in sorted(collections.Counter(sizes.values()).items()))}), "
           f"{len(cells)} cells measured")
     print(f"  {'kind':<6} {'count':>5} {'area um2':>9} {'worst um':>9} {'beyond':>6}  worst cell (nearest spare)")
     for kind in KINDS:
@@ -268,6 +301,11 @@ def main():
     if used:
         taken = collections.Counter(spare.kind for spare in used)
         print(f"  used by the ECO and measured as logic: {len(used)} spares "
+              f"({', '.join(f'{taken[kind]} {kind}' for kind in KINDS if taken[kind])})")
+    if drawn:
+        taken = collections.Counter(spare.kind for spare in drawn)
+        print(f"  drawn near {args.draw_near} and measured as logic: {len(drawn)} spares from "
+              f"{len({spare.cluster for spare in drawn})} clusters "
               f"({', '.join(f'{taken[kind]} {kind}' for kind in KINDS if taken[kind])})")
 
     # Distance and pins
@@ -288,7 +326,7 @@ def main():
     if failures:
         return 1
     worst_kind = max(KINDS, key=lambda kind: spread[kind][0])
-    print(f"PASS spares {args.level}: {sum(count[kind] for kind in KINDS)} spares{' left' if used else ''} in {len(clusters)} clusters, "
+    print(f"PASS spares {args.level}: {sum(count[kind] for kind in KINDS)} spares{' left' if used or drawn else ''} in {len(clusters)} clusters, "
           f"every cell within {LIMIT_UM:.0f} um of each kind (worst {spread[worst_kind][0]:.2f} um, "
           f"{worst_kind}), inputs tied and outputs open")
     return 0

@@ -26,11 +26,11 @@ level_libs = $(call cell_libs,$(CORNER_TAG_$(2))) $(if $(filter telesto_wau,$(1)
 OPENROAD_MEASURE := openroad -no_init -threads 2 -exit
 
 .PHONY: measure measure-bad flat-timing $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-ir-$(level) measure-spares-$(level)) measure-spares-draw \
   measure-channels measure-tracks measure-ir measure-query-legs frame-check
 
 MEASURES := $(foreach level,$(PARTITIONS),measure-utilization-$(level)) \
-  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) \
+  $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) measure-spares-draw \
   measure-channels measure-tracks measure-ir measure-query-legs
 measure: $(MEASURES)
 
@@ -49,6 +49,14 @@ spare_lefs = $(addprefix --lef ,$(call level_lefs,$(1)))
 $(foreach level,$(LEVELS),measure-spares-$(level)): measure-spares-%:
 	$(PYTHON) scripts/measure_spares.py --level $* --def $(call level_def,$*) $(call spare_lefs,$*) \
 	  $(if $(SPARES_USED_$*),--used $(SPARES_USED_$*))
+
+# The top after a change of ECO 2's size at the APB slave: its spares by kind, taken nearest the
+# slave's cells first
+SPARES_DRAW := inv=6 nand2=9 nor2=8 aoi21=7 ao22=7 xor2=1 buf=2 flop=2
+
+measure-spares-draw:
+	$(PYTHON) scripts/measure_spares.py --level telesto_wau --def $(call level_def,telesto_wau) \
+	  $(call spare_lefs,telesto_wau) --draw-near u_apb $(addprefix --draw ,$(SPARES_DRAW))
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
 query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
@@ -130,6 +138,10 @@ measure-bad:
 	echo "input163 is a bank cell, no spare" > $(MEASURE)/spares_bad_used.txt
 	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
 	  $(call spare_lefs,wau_bank) --used $(MEASURE)/spares_bad_used.txt,"which is no spare gate or flop")
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
+	  $(call spare_lefs,wau_bank) --draw-near u_queue $(addprefix --draw ,$(SPARES_DRAW)),"FAIL spares wau_bank: distance")
+	$(call expect_fail,$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) \
+	  $(call spare_lefs,wau_bank) --draw-near u_apb $(addprefix --draw ,$(SPARES_DRAW)),"no placed cell of u_apb")
 	echo "measure-bad: every bad input failed as expected"
 
 # Flat timing of both levels, one session per corner and mode. FLAT_TRIAL=1 runs on what exists
