@@ -1,18 +1,27 @@
-# Spare-cell clusters on a regular grid over every standard-cell region, after global placement
+# Spare-cell clusters after global placement: a regular grid over every standard-cell region, and
+# control clusters over the placed control logic of the levels that have it
 #
-# Each cluster is the same ten gates and a tie cell. Every spare input is tied low, the outputs stay
-# open, and the gates and ties are dont_touch so that repair leaves them alone. The flop is left
-# free, because the clock tree builder stops on a dont_touch flop. Its clock pin is on the tie net,
-# so it loads no tree. The clusters go where global placement left room or not, and detailed
-# placement legalizes them with the rest.
+# Each grid cluster is the same ten gates and a tie cell. A control cluster adds more two-input gates,
+# AOIs and AND-ORs, since register decode changes take several of each. Every spare input is tied low,
+# the outputs stay open, and the gates and ties are dont_touch so that repair leaves them alone. The
+# flop is left free, because the clock tree builder stops on a dont_touch flop. Its clock pin is on
+# the tie net, so it loads no tree. The clusters go where global placement left room or not, and
+# detailed placement legalizes them with the rest.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cluster: two rows of about 2 um, as {kind master} in placement order
+# Clusters as rows of {kind master} in placement order. A kind that repeats in a cluster takes a
+# letter (inv_a, nand2_b), and the first NAND2, NOR2, AOI21 and AO22 keep the grid's names.
 set spare_rows {
   {{xor2 XOR2xp5} {tielo TIELOx1} {flop SDFHx1}}
   {{inv_a INVx1} {nand2 NAND2xp5} {nor2 NOR2xp33} {aoi21 AOI21xp5} {ao22 AO22x1} {buf BUFx2} {inv_b INVx1}}
+}
+set control_rows {
+  {{xor2 XOR2xp5} {tielo TIELOx1} {flop SDFHx1}}
+  {{inv_a INVx1} {nand2 NAND2xp5} {nor2 NOR2xp33} {aoi21 AOI21xp5} {ao22 AO22x1} {buf BUFx2}}
+  {{inv_b INVx1} {nand2_b NAND2xp5} {nor2_b NOR2xp33} {nand2_c NAND2xp5} {nor2_c NOR2xp33}
+   {aoi21_b AOI21xp5} {ao22_b AO22x1}}
 }
 # The hooks run inside a procedure, so the procedures below read the flavour from the namespace
 namespace eval ::spares {
@@ -63,14 +72,19 @@ proc ::spares::master_of {name} {
   return $master
 }
 
-proc ::spares::row_at {rows y} {
-  foreach row $rows {
-    set box [$row getBBox]
+# The row that holds y and those above it, or below it where the region ends, count in all
+proc ::spares::rows_at {rows y count} {
+  set index [expr {[llength $rows] - 1}]
+  for {set i 0} {$i < [llength $rows]} {incr i} {
+    set box [[lindex $rows $i] getBBox]
     if {$y >= [$box yMin] && $y < [$box yMax]} {
-      return $row
+      set index $i
+      break
     }
   }
-  return [lindex $rows end]
+  set above [lrange $rows $index [expr {$index + $count - 1}]]
+  set below [lreverse [lrange $rows [expr {$index - ($count - [llength $above])}] [expr {$index - 1}]]]
+  return [concat $above $below]
 }
 
 # Places one row of a cluster centred on x and returns its instances by kind
@@ -97,6 +111,52 @@ proc ::spares::place_row {row items center cluster} {
     incr x [$master getWidth]
   }
   return $placed
+}
+
+# Places a cluster centred on (x, y) in the rows of one region, ties its inputs, and puts it in the
+# fence that holds its centre. Returns the number of spares, ties aside.
+proc ::spares::add_cluster {cluster cluster_rows region_rows fences x y} {
+  set block [ord::get_db_block]
+  set rows [::spares::rows_at $region_rows $y [llength $cluster_rows]]
+  set spare_instances {}
+  foreach items $cluster_rows row $rows {
+    if {$row eq ""} {
+      utl::error FLW 964 "Spare cluster $cluster needs [llength $cluster_rows] rows, its region has [llength $region_rows]"
+    }
+    set spare_instances [dict merge $spare_instances [::spares::place_row $row $items $x $cluster]]
+  }
+
+  # Inputs on the tie, outputs open
+  set tie [dict get $spare_instances tielo]
+  set net [odb::dbNet_create $block spare_${cluster}_tie]
+  [$tie findITerm L] connect $net
+  set count 0
+  dict for {kind inst} $spare_instances {
+    if {$kind eq "tielo"} {
+      $inst setDoNotTouch 1
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+    if {$kind ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+    incr count
+  }
+  $net setDoNotTouch 1
+
+  foreach fence $fences {
+    lassign $fence fx0 fy0 fx1 fy1 group
+    if {$x >= $fx0 && $x < $fx1 && $y >= $fy0 && $y < $fy1} {
+      dict for {kind inst} $spare_instances {
+        $group addInst $inst
+      }
+    }
+  }
+  return $count
 }
 
 # Grid of each region: the fewest equal cells whose half diagonal stays within the reach,
@@ -134,46 +194,8 @@ foreach region $regions {
     for {set i 0} {$i < $nx} {incr i} {
       set gx [expr {$x0 + round(($i + 0.5) * $width / double($nx))}]
       set gy [expr {$y0 + round(($j + 0.5) * $height / double($ny))}]
-      set cluster c$cluster_count
+      incr spare_count [::spares::add_cluster c$cluster_count $spare_rows $rows $fences $gx $gy]
       incr cluster_count
-
-      # Two neighbouring rows, the second above the first unless the region ends there
-      set first [::spares::row_at $rows $gy]
-      set index [lsearch -exact $rows $first]
-      set second [lindex $rows [expr {$index + 1 < [llength $rows] ? $index + 1 : $index - 1}]]
-      set spare_instances [dict merge \
-        [::spares::place_row $first [lindex $spare_rows 0] $gx $cluster] \
-        [::spares::place_row $second [lindex $spare_rows 1] $gx $cluster]]
-
-      # Inputs on the tie, outputs open
-      set tie [dict get $spare_instances tielo]
-      set net [odb::dbNet_create $block spare_${cluster}_tie]
-      [$tie findITerm L] connect $net
-      dict for {kind inst} $spare_instances {
-        if {$kind eq "tielo"} {
-          $inst setDoNotTouch 1
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm connect $net
-          }
-        }
-        if {$kind ne "flop"} {
-          $inst setDoNotTouch 1
-        }
-        incr spare_count
-      }
-      $net setDoNotTouch 1
-
-      foreach fence $fences {
-        lassign $fence fx0 fy0 fx1 fy1 group
-        if {$gx >= $fx0 && $gx < $fx1 && $gy >= $fy0 && $gy < $fy1} {
-          dict for {kind inst} $spare_instances {
-            $group addInst $inst
-          }
-        }
-      }
     }
   }
 }
@@ -181,3 +203,82 @@ if {$cluster_count == 0} {
   utl::error FLW 962 "[$block getName] has no standard-cell region for spare cells"
 }
 utl::info FLW 963 "Spare cells: $cluster_count clusters, $spare_count spares and $cluster_count ties."
+
+# Control logic: the placed instances of these module paths, and of the ingest only registers of
+# buses up to 16 bits, which leaves out its row and leaf data (0 takes every instance of a path).
+# A level without them gets no control clusters.
+set control_paths {u_apb 0 u_reset 0 u_ingest 16}
+set control_tile [expr {round(10.0 * $dbu)}]
+set control_min_cells 3
+
+set members {}
+set bus_sizes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_[a-z]+)[./]} $name -> path] || ![dict exists $control_paths $path]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(TIE|TAP|FILL|DECAP)} [$master getName]]} {
+    continue
+  }
+  set bus [regsub -all {\\?\[[0-9]+\\?\]} $name {}]
+  dict incr bus_sizes $bus
+  set box [$inst getBBox]
+  lappend members [list $path $bus [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One control cluster for each 10 um tile that holds a few control cells, at their mean, moved into
+# the nearest standard-cell region if it falls outside every one
+set tiles {}
+foreach member $members {
+  lassign $member path bus x y
+  set widest [dict get $control_paths $path]
+  if {$widest > 0 && [dict get $bus_sizes $bus] > $widest} {
+    continue
+  }
+  dict lappend tiles [list [expr {$x / $control_tile}] [expr {$y / $control_tile}]] [list $x $y]
+}
+set control_count 0
+set control_spares 0
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  set points [dict get $tiles $key]
+  if {[llength $points] < $control_min_cells} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  set cx [expr {$sx / [llength $points]}]
+  set cy [expr {$sy / [llength $points]}]
+
+  set best {}
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 rows
+    if {$x1 - $x0 < $min_size || $y1 - $y0 < $min_size} {
+      continue
+    }
+    set px [expr {min(max($cx, $x0), $x1 - 1)}]
+    set py [expr {min(max($cy, $y0), $y1 - 1)}]
+    set gap [expr {hypot($px - $cx, $py - $cy)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $px $py $rows]
+    }
+  }
+  lassign $best gap px py rows
+  set cluster c[expr {$cluster_count + $control_count}]
+  incr control_spares [::spares::add_cluster $cluster $control_rows $rows $fences $px $py]
+  incr control_count
+  utl::info FLW 965 [format "Control spares %s at %.2f %.2f um for %d control cells" $cluster \
+    [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [llength $points]]
+}
+if {[llength $members] && $control_count == 0} {
+  utl::error FLW 966 "[$block getName] has control logic but no tile of it holds $control_min_cells cells"
+}
+if {$control_count} {
+  utl::info FLW 967 "Control spares: $control_count clusters, $control_spares spares and $control_count ties."
+}
