@@ -332,10 +332,18 @@ Verification.
        the cells near the slave, against 15 um in the spare measure. The plan's clusters, one gate
        of each kind, serve patches of three or four gates.
      - medium
-     - Open. Release 1.5 is signed off with the miss listed (``eco-spares`` in the pending list).
-       A later respin can widen the clusters round the APB slave, or decode the register address
-       once for every register so that a new bit costs a few gates.
-     - ``make eco-checks`` (spares left after ECO 2)
+     - Release 1.5 is signed off with the miss listed (``eco-spares`` in the pending list). From
+       the next layout of the top, control clusters of 15 spares (3 NAND2, 3 NOR2, 2 AOI21, 2 AO22,
+       2 INV, XOR2, BUF and flop) and a tie stand over the placed cells of the APB slave, the reset
+       unit and the ingest's control registers, one for each 10 um tile with three or more such
+       cells. The placed top has ten (seven over the slave), 150 spares and 14.6 um² more, and a
+       draw of ECO 2's 42 spares by kind nearest the slave leaves every kind within 12.0 um, where
+       the same draw on release 1.5 left 56.8 um. The partitions keep the grid alone, because the
+       bank's control is small and the query partition has no room. The specification gives the
+       reasoning under Spare cells, Control clusters. Still open: the top's global route with the
+       control clusters overflowed at the cut under the banks in both runs so far, while the same
+       flow without them routes.
+     - ``make eco-checks`` (spares left after ECO 2), ``make measure-spares-draw``
 
 Noted items
 ===========

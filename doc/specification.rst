@@ -1024,8 +1024,10 @@ Spare cells
 ===========
 
 From release 1.4 every level carries spare cells, so that a late fix can be made in the metal
-layers alone. They come in one generic cluster, the same at every level and chosen for no
-particular change. Each cluster holds ten gates and the tie cell that holds their inputs.
+layers alone. Every level has grid clusters, the same everywhere and chosen for no particular
+change, each with ten gates and the tie cell that holds their inputs. The top adds control
+clusters over its control logic, which hold more of the two-input gates that a decode change
+takes (see Control clusters below).
 
 .. list-table::
    :header-rows: 1
@@ -1071,10 +1073,12 @@ particular change. Each cluster holds ten gates and the tie cell that holds thei
      - 1
      - 0.162
 
-A cluster takes 3.78 um of row, or 1.02 um² (0.98 um² of spares and 0.04 um² of tie), in two
+A grid cluster takes 3.78 um of row, or 1.02 um² (0.98 um² of spares and 0.04 um² of tie), in two
 neighbouring rows. The small NAND, NOR, AOI and XOR keep the query partition inside its
 utilization band, and they drive the short nets of an ECO well enough. The cells are named
-``spare_cN_KIND`` (``spare_c7_nand2``, ``spare_c7_tielo``).
+``spare_cN_KIND`` (``spare_c7_nand2``, ``spare_c7_tielo``). Where a cluster holds a kind more than
+once, the copies take a letter (``inv_a``, ``inv_b``, ``nand2_b``), and the first NAND2, NOR2,
+AOI21 and AO22 keep the plain name.
 
 Grid
 ----
@@ -1150,26 +1154,202 @@ cell must find a spare of each kind.
      - 32.7
      - 0.39%
    * - ``telesto_wau``
-     - 81
-     - 729
-     - 82.7
-     - 0.10%
+     - 81 grid and 10 control
+     - 879
+     - 97.3
+     - 0.11%
 
-The unit carries 4 x 22 + 32 + 81 = 201 clusters. The reach follows from the wires that an ECO
+The unit carries 4 x 22 + 32 + 91 = 211 clusters. The top's control clusters follow its placement,
+so their count can move by one or two when the logic under them moves. The figures are those of
+the spare measure on the placed DEF of ``make place-telesto_wau``, with the partitions of release
+1.5. The make targets of the measure take the routed DEF instead where one exists.
+
+The reach follows from the wires that an ECO
 may use. A spare at most 15 um from the logic it joins is at most 21 um away along the rows and
 columns, and on M2 and M3 (about 41 ohm and 0.17 fF a um) such a wire adds 0.9 kohm and 3.6 fF,
 or under 3 ps of wire delay and some 20 ps through an ``xp33`` gate at the slow corner. A patch of
 three or four spare gates then costs about a tenth of the 889 ps period, so it can be routed on
 the lower metals alone and meets timing wherever its inputs have that much slack.
 
+Control clusters
+----------------
+
+ECO 2 showed that one gate of each kind per grid cluster is too thin where software-visible
+registers are decoded. Its new STATUS bit needed 13 address and control literals, and the change
+took 42 spares from ten clusters, almost all of them round the APB slave. By function that was
+12 NAND, 11 NOR, 4 AO22, 3 AND (on AO22), 1 AOI21, 1 XOR, 6 INV, 2 BUF and 2 flops. Afterwards
+the NAND2, NOR2, AOI21 and AO22 left lay up to 47 um from the slave's cells, against 15 um.
+
+We answer this with a second cluster type at the top, placed over the APB slave (``u_apb``), the
+reset unit (``u_reset``) and the ingest's control registers (``u_ingest``). A denser grid of the
+ordinary cluster was the other choice. It was rejected because more than half of a grid cluster's
+row is its flop, XOR2 and BUF, which decode changes seldom take, and because a grid is laid over
+whole regions, while the control logic sits in a few spots that only placement knows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (RVT)
+     - control cluster
+     - grid cluster
+   * - inverter
+     - ``INVx1``
+     - 2
+     - 2
+   * - two-input NAND
+     - ``NAND2xp5``
+     - 3
+     - 1
+   * - two-input NOR
+     - ``NOR2xp33``
+     - 3
+     - 1
+   * - AOI
+     - ``AOI21xp5``
+     - 2
+     - 1
+   * - AND-OR
+     - ``AO22x1``
+     - 2
+     - 1
+   * - XOR
+     - ``XOR2xp5``
+     - 1
+     - 1
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 1
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+     - 1
+   * - tie low
+     - ``TIELOx1``
+     - 1
+     - 1
+
+A control cluster holds 15 spares and its tie in three neighbouring rows of 2.0, 1.6 and 1.8 um,
+or 5.40 um of row and 1.46 um² (1.41 um² of spares). It keeps one XOR2, BUF and flop, so that
+every kind stays near the control logic once a change has used the grid's. The kinds are those
+of the grid cluster. ECO 2 made its AND gates from an AO22 with one pair on the tie, and an OR is
+a NOR2 and an inverter of the same cluster, so AND2 and OR2 cells would add little. Any new kind would also have
+to lie within 15 um of every cell of every level, which the query partition has no room for.
+
+The control logic is found after global placement, from the placed instances whose names start
+with ``u_apb``, ``u_reset`` or ``u_ingest`` (then ``.`` or ``/``). In the ingest only registers of
+buses up to 16 bits count. This leaves out its 64-bit row register and 512 leaf bits, which are
+datapath, and keeps its phase, counters, pointers and the control group to the query partition.
+Ties, taps and fill cells do not count. The die is cut into 10 um tiles, and each tile with at
+least three control cells gets one control cluster at the mean of their centres. A mean outside
+every standard-cell region is moved to the nearest point of the nearest region. A cluster then
+lies within about 7 um of most of the cells it serves, so a change that empties it still finds the
+neighbouring cluster within 15 um. Tiles with one or two control cells, such as the copies of the
+reset pipeline along the south channel, are left to the grid.
+
+On the placed top of this plan, the tiles give ten control clusters. Seven stand over the APB
+slave and the reset synchronizer (``c81`` to ``c87``, from 1 to 35 um east and 18 to 36 um north)
+and three over the ingest's control (``c88`` to ``c90``, near 76 to 83 um east and 57 to 66 um
+north). Over the slave that adds 21 NAND2, 21 NOR2, 14 AOI21 and 14 AO22 to the grid's, where
+ECO 2 needed 23 NAND or NOR functions and 7 AO22.
+
+We size the type with the spare measure. ``make measure-spares-draw`` takes ECO 2's 42 spares by
+kind (6 INV, 9 NAND2, 8 NOR2, 7 AOI21, 7 AO22, 1 XOR2, 2 BUF, 2 flops) from the spares nearest the
+mean of the APB slave's cells, counts them as logic, and measures the rest. On the layout of
+release 1.5 this draw reproduces ECO 2's finding, which shows that it is a fair stand-in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - draw
+     - NAND2
+     - NOR2
+     - AOI21
+     - AO22
+     - XOR2
+     - BUF
+     - flop
+   * - release 1.5, ECO 2 itself
+     - 42 spares as used
+     - 45.9
+     - 46.9
+     - 45.2
+     - 45.6
+     - 18.2
+     - 18.5
+     - 20.3
+   * - release 1.5, routed
+     - ECO 2's size
+     - 56.8
+     - 46.5
+     - 45.2
+     - 45.6
+     - 18.2
+     - 20.3
+     - 20.3
+   * - this plan, placed
+     - ECO 2's size
+     - 11.7
+     - 11.8
+     - 11.7
+     - 11.9
+     - 12.0
+     - 11.7
+     - 11.9
+   * - this plan, placed
+     - 1.5 times ECO 2
+     - pass
+     - pass
+     - 15.8
+     - 16.1
+     - pass
+     - pass
+     - pass
+   * - this plan, placed
+     - twice ECO 2
+     - 19.8
+     - 15.5
+     - 20.4
+     - 20.4
+     - pass
+     - pass
+     - pass
+
+The figures are the worst distance in um from any cell to the nearest spare of each kind, where
+"pass" means 15 um or less (at twice ECO 2 the INV also misses, at 15.1 um). After a change of
+ECO 2's size the top's worst distances stay those of the untouched grid elsewhere on the die. The
+margin lies between one ECO 2 and one and a half, so a second change of that size near the slave
+would need a respin of the spares.
+
+The top with control clusters has not yet been routed. In ``make final-telesto_wau`` its global
+route stopped twice with ``GRT-0232`` after the repair that follows it (1,498 and 1,393 overflows,
+at the cut through x = 209.8 um that 620 nets cross over 398 tracks, in the south channel under
+the banks). The first run had this plan and the second one with a minimum of four control cells
+a tile (nine clusters). The same flow without control clusters routes with no overflow and gives
+release 1.5's layout exactly. The spares add no net across that cut, so we read the failure as
+the repair's sensitivity to a changed placement (after the route it inserted 638 setup buffers
+here, against 198 without the clusters). The plan stays provisional until a routed top is shown.
+
+The partitions get no control clusters. The bank's control is its queue and address registers,
+about 60 narrow registers in a strip that its 22 grid clusters cover. Each bank change is a patch
+of a few gates, and a control cluster in the bank master would be paid four times. The query
+partition has about 470 narrow control registers (issue, split, combine and contexts), spread
+over the whole block. Tiles over them would cover nearly all of it, which is a denser grid by
+another name, at about 1.5 um² a tile, while its routed utilization of 53.8% leaves 0.2 points
+(about 17 um²) under its 54% limit. The partitions' spares, and so their utilization, are those
+of release 1.5.
+
 Insertion
 ---------
 
 The clusters go in right after global placement, behind the scan stitch (and at the top behind
-the port buffers), at their grid points, and detailed placement legalizes them with the other
-cells. A cluster that falls in a station's fence joins that fence. Every input is tied to the
-cluster's tie cell, the clock, data, scan input and scan enable of the flop included, and every
-output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that
+the port buffers), the grid clusters at their grid points and then the control clusters at their
+tiles' means. Detailed placement legalizes them with the other cells. A cluster that falls in a
+station's fence joins that fence. Control clusters are numbered on from the last grid cluster.
+Every input is tied to the cluster's tie cell, the clock, data, scan input and scan enable of the
+flop included, and every output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so that
 repair neither sizes nor buffers them. The flop is left free, because the clock tree builder
 stops on a ``dont_touch`` flop. With its clock pin on the tie net it loads no tree.
 
@@ -1181,7 +1361,8 @@ partition master carries its own clusters, so each of the four bank placements h
 ``make measure`` checks each level's spares: it lists them by kind with count and area, and fails
 if any placed standard cell other than fill, taps, ties and the spares lies farther than 15 um
 (centre to centre) from the nearest spare of some kind, if a spare input is not on its cluster's
-tie, or if a spare output is connected.
+tie, or if a spare output is connected. ``make measure-spares-draw`` repeats the top's measure
+after the draw of ECO 2's size described under Control clusters, and fails in the same way.
 
 Timing budgets
 ==============
