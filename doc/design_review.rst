@@ -334,10 +334,18 @@ Verification.
      - medium
      - Release 1.5 was signed off with the miss listed (``eco-spares`` in the pending list). From
        release 1.6 the base layers are laid out again with ECO 2 in the RTL (DR-35), so every
-       cluster is whole. The APB slave keeps the read select and write strobe of each register as
-       a named net of the netlist (``u_apb.read_status``, ``u_apb.write_status`` and so on), so a
-       later change of the metal layers taps a decoded access and a new bit costs a few gates.
-     - ``make measure`` (spare cells of each level), ``make strobe-check``
+       cluster is whole. Control clusters of 15 spares (3 NAND2, 3 NOR2, 2 AOI21, 2 AO22, 2 INV,
+       XOR2, BUF and flop) and a tie stand over the placed cells of the APB slave, the reset unit
+       and the ingest's control registers, one for each 10 um tile with three or more such cells.
+       A draw of ECO 2's 42 spares by kind nearest the slave leaves every kind within 15 um, where
+       the same draw on release 1.5 left 56.8 um. The partitions keep the grid alone, because the
+       bank's control is small and the query partition has no room. The APB slave keeps the read
+       select and write strobe of each register as a named net of the netlist
+       (``u_apb.read_status``, ``u_apb.write_status`` and so on), so a later change of the metal
+       layers taps a decoded access and a new bit costs a few gates. The specification gives the
+       reasoning under Spare cells, Control clusters.
+     - ``make measure`` (spare cells of each level), ``make measure-spares-draw``,
+       ``make strobe-check``
    * - DR-35
      - Release 1.5 carried STATUS bit 4 (frame stall), ID revision 3 and the fifth write data
        holding bit only as ECO 2, a metal-only patch on release 1.4's routed top, and its sign-off
