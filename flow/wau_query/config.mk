@@ -10,7 +10,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export PLACE_DENSITY = 0.62
 
-# Repair aims 5 ps higher than at the bank. The sign-off extraction put the response lanes' input
-# paths up to 6 ps below the global-route estimate at a 10 ps margin, and at 20 ps hold repair
-# could no longer meet its margin on the same paths.
+# Repair margins above the bank's. On the response lanes' input paths the sign-off extraction gave
+# up to 10 ps less than the global-route estimate, hold at the fast corner and setup at the slow one
+# in turn, and a setup margin of 20 ps left hold repair short of its margin on the same paths.
 export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
