@@ -27,6 +27,17 @@ foreach library $::env(MEMCLK_LIBS) {
 }
 read_verilog $::env(MEMCLK_NETLIST)
 link_design $level
+
+# Sources of each clock gate's test enable, traced before the constraints hold scan_en constant.
+# The memories' gates must take it from scan_en alone, so that the memories are clocked in shift.
+set test_sources {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set sources {}
+  foreach source [get_fanin -to [get_pins [get_full_name $gate]/SE] -startpoints_only] {
+    lappend sources [get_full_name $source]
+  }
+  dict set test_sources [get_full_name $gate] [lsort $sources]
+}
 set ::clock_tree_built 1
 read_sdc $::env(MEMCLK_SDC)
 set_propagated_clock [all_clocks]
@@ -92,10 +103,16 @@ foreach memory $memories {
       incr failures
       continue
     }
+    if {[dict get $test_sources [get_full_name $gate]] ne [list scan_en]} {
+      puts [format "FAIL memory clocks: test enable of %s comes from {%s}, not scan_en" [get_full_name $gate] \
+        [dict get $test_sources [get_full_name $gate]]]
+      incr failures
+      continue
+    }
     set enable [get_pins [get_full_name $gate]/ENA]
     set setup [get_property $enable slack_max]
     set hold [get_property $enable slack_min]
-    puts [format "%s/%s: gate %s (%s), arrival %.1f ps (%+.1f against the registers), slew %.1f ps, enable setup %.1f ps, hold %.1f ps" \
+    puts [format "%s/%s: gate %s (%s), test enable from scan_en, arrival %.1f ps (%+.1f against the registers), slew %.1f ps, enable setup %.1f ps, hold %.1f ps" \
       $name $pin_name [get_full_name $gate] $gate_master $arrival $offset $slew $setup $hold]
     if {abs($offset) > $max_offset} {
       puts [format "FAIL memory clocks: %s/%s arrives %+.1f ps from the registers' median, more than %s ps" \
