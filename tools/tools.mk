@@ -102,3 +102,13 @@ define sim_recipe
 	  $(abspath $(5)) $(addprefix -v ,$(abspath $(6))) > sim.log 2>&1 \
 	  && echo 0 > sim.status || echo $$? > sim.status
 endef
+
+# Workload VCD of the RTL for the clock-gate activity table. $(1) work folder, $(2) bench top,
+# $(3) sources, $(4) plusargs. Arrays are dumped too, since many registers are arrays.
+define activity_recipe
+	rm -rf $(1) && mkdir -p $(1)
+	$(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+	  --top $(2) $(3) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  -vcd $(1)/workload.vcd +vcd_arrays $(4) > $(1)/sim.log 2>&1
+	tail -1 $(1)/sim.log | grep -qx "BENCH PASS" || { tail -5 $(1)/sim.log; exit 1; }
+endef
