@@ -197,6 +197,28 @@ equiv-%: EQUIV_DIR = $(realpath $(BUILD))/$*/equiv
 equiv-%: place-%
 	$(call equiv_recipe,$*)
 
+# Clock-gate activity of a level on the workload: flops behind each gate and the gate's enable
+# duty, then the ungated registers by how seldom they load. ACTIVITY_NETLIST=synth takes the
+# synthesized netlist where the level has not been routed.
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_NETLIST ?= final
+UNIT_BENCH_SOURCES := $(RTL_telesto_wau) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv tb/wau_tb.sv
+ACTIVITY_BENCH_wau_bank := wau_bank_tb
+ACTIVITY_BENCH_wau_query := wau_tb
+ACTIVITY_BENCH_telesto_wau := wau_tb
+ACTIVITY_SOURCES_wau_bank := $(RTL_wau_bank) sim/fakeram_256x128.sv tests/bank/wau_bank_tb.sv
+ACTIVITY_SOURCES_wau_query := $(UNIT_BENCH_SOURCES)
+ACTIVITY_SOURCES_telesto_wau := $(UNIT_BENCH_SOURCES)
+ACTIVITY_SCOPE_wau_bank := wau_bank_tb.dut
+ACTIVITY_SCOPE_wau_query := wau_tb.dut.u_query
+ACTIVITY_SCOPE_telesto_wau := wau_tb.dut
+
+.PHONY: $(addprefix gate-activity-,$(PARTITIONS) telesto_wau)
+$(addprefix gate-activity-,$(PARTITIONS) telesto_wau): gate-activity-%:
+	$(call activity_recipe,$(ACTIVITY_DIR)/$*,$(ACTIVITY_BENCH_$*),$(ACTIVITY_SOURCES_$*),+test=workload)
+	$(PYTHON) scripts/gate_activity.py --vcd $(ACTIVITY_DIR)/$*/workload.vcd \
+	  --netlist $(BUILD)/$*/$(ACTIVITY_NETLIST).v --scope $(ACTIVITY_SCOPE_$*) | tee $(ACTIVITY_DIR)/$*.txt
+
 # Unit top flow, kept beside the partitions' targets
 -include flow/telesto_wau/top.mk
 include flow/common/measure.mk
