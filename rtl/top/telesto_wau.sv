@@ -77,6 +77,7 @@ module telesto_wau
   wau_ingest u_ingest (
     .clk            (clk),
     .rst_n          (rst_pipe_n[0]),
+    .scan_en        (scan_en),
     .rst_async_n    (rst_async_n),
     .s_row_tdata    (s_row_tdata),
     .s_row_tvalid   (s_row_tvalid),

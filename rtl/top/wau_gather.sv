@@ -321,7 +321,19 @@ module wau_gather
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write bus data sits behind a clock gate on its load. The load stays on the data too,
+  // so the bus holds as before while the gate is forced open in reset or scan shift.
+  logic wr_clk;
+
+  wau_clock_gate u_wr_gate (
+    .clk       (clk),
+    .enable    (wr_load),
+    .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
+    .gated_clk (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
     if (wr_load) begin
       wr_addr    <= issue_parent ? parent_addr_sel : {1'b0, leaf_group[9:2]};
       wr_data    <= issue_parent ? parent_word : leaf_data;

@@ -9,6 +9,7 @@ module wau_ingest
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rst_async_n,
 
   input  logic [63:0]  s_row_tdata,
@@ -210,18 +211,32 @@ module wau_ingest
     end
   end
 
-  // The last word of a partition gets identities in the lanes above its last row.
+  // The last word of a partition gets identities in the lanes above its last row. Each lane
+  // and each entry's tag have their own clock gate; the write enables stay on the data, so a
+  // register holds as before while its gate is forced open in reset or scan shift.
   for (genvar e = 0; e < 2; e++) begin : gen_entry
     for (genvar k = 0; k < 4; k++) begin : gen_lane
-      logic lane_write;
+      logic        lane_write;
+      logic        lane_clk;
+      logic [63:0] lane_q;
 
       assign lane_write = in_valid_q & (write_ptr_q == 1'(e)) & ((in_lane == 2'(k)) | fill_lanes[k]);
 
-      always_ff @(posedge clk) begin
+      wau_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (lane_write),
+        .rst_n     (rst_local_n),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
         if (lane_write) begin
-          entry_lane_q[e][k] <= (in_lane == 2'(k)) ? in_data_q : fill;
+          lane_q <= (in_lane == 2'(k)) ? in_data_q : fill;
         end
       end
+
+      assign entry_lane_q[e][k] = lane_q;
     end
 
     always_ff @(posedge clk) begin
@@ -234,12 +249,30 @@ module wau_ingest
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (word_done && write_ptr_q == 1'(e)) begin
-        entry_group_q[e] <= in_index_q[11:2];
-        entry_last_q[e]  <= in_end;
+    logic       tag_write;
+    logic       tag_clk;
+    logic [9:0] group_q;
+    logic       last_q;
+
+    assign tag_write = word_done & (write_ptr_q == 1'(e));
+
+    wau_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (tag_write),
+      .rst_n     (rst_local_n),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (tag_write) begin
+        group_q <= in_index_q[11:2];
+        last_q  <= in_end;
       end
     end
+
+    assign entry_group_q[e] = group_q;
+    assign entry_last_q[e]  = last_q;
   end
 
   always_ff @(posedge clk) begin
