@@ -9,6 +9,7 @@ module wau_frame_split #(
 ) (
   input  logic                    clk,
   input  logic                    rst_local_n,
+  input  logic                    scan_en,
 
   input  logic                    phase_start,
   input  logic [12:0]             start_rows,
@@ -183,7 +184,20 @@ module wau_frame_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every data register of the pipeline from stage 1 on sits behind a clock gate on its own
+  // load enable. The enables stay on the data too, so a register holds as before while its
+  // gate is forced open in reset or scan shift.
+  logic s1_clk;
+
+  wau_clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (take),
+    .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
+    .gated_clk (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     if (take) begin
       s1_left_q    <= left_sum;
       s1_right_q   <= right_sum;
@@ -262,8 +276,21 @@ module wau_frame_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_enable & s1_valid_q) begin
+  logic s2_load;
+  logic s2_clk;
+
+  assign s2_load = s2_enable & s1_valid_q;
+
+  wau_clock_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s2_load),
+    .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
+    .gated_clk (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    if (s2_load) begin
       for (int slot = 0; slot < READS; slot++) begin
         s2_read_valid_q[slot] <= read_valid[slot];
       end
@@ -352,7 +379,17 @@ module wau_frame_split #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pending_clk;
+
+  wau_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (dispatch),
+    .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (dispatch) begin
       for (int slot = 0; slot < READS; slot++) begin
         pending_bank_q[slot] <= 4'b0001 << s2_bank_q[slot];

@@ -9,6 +9,7 @@ module wau_issue #(
 ) (
   input  logic                         clk,
   input  logic                         rst_local_n,
+  input  logic                         scan_en,
 
   input  logic [3:0]                   push_first,
   input  logic [3:0]                   push_second,
@@ -80,17 +81,44 @@ module wau_issue #(
     // request register; the read pointer then simply steps over it.
     assign queue_count_next = queue_count_q + 4'(push_first[bank]) + 4'(push_second[bank]) - 4'(issue);
 
-    always_ff @(posedge clk) begin
-      if (push_first[bank]) begin
-        queue_addr[queue_write_q]    <= first_addr[bank];
-        queue_mask[queue_write_q]    <= first_mask[bank];
-        queue_context[queue_write_q] <= push_context;
+    // Each entry has its own clock gate. The write enables stay on the data as well, so the
+    // entry holds exactly as before while the gate is forced open in reset or scan shift.
+    logic [QUEUE_DEPTH-1:0] queue_clk;
+
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+      logic                    first_here;
+      logic                    second_here;
+      logic [8:0]              addr_q;
+      logic [3:0]              mask_q;
+      logic [CONTEXT_BITS-1:0] context_q;
+
+      assign first_here  = push_first[bank] & (queue_write_q == 3'(entry));
+      assign second_here = push_second[bank] & (queue_write_q + 3'd1 == 3'(entry));
+
+      wau_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (first_here | second_here),
+        .rst_n     (rst_local_n),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk[entry])
+      );
+
+      always_ff @(posedge queue_clk[entry]) begin
+        if (first_here) begin
+          addr_q    <= first_addr[bank];
+          mask_q    <= first_mask[bank];
+          context_q <= push_context;
+        end
+        if (second_here) begin
+          addr_q    <= second_addr[bank];
+          mask_q    <= second_mask[bank];
+          context_q <= push_context;
+        end
       end
-      if (push_second[bank]) begin
-        queue_addr[queue_write_q + 3'd1]    <= second_addr[bank];
-        queue_mask[queue_write_q + 3'd1]    <= second_mask[bank];
-        queue_context[queue_write_q + 3'd1] <= push_context;
-      end
+
+      assign queue_addr[entry]    = addr_q;
+      assign queue_mask[entry]    = mask_q;
+      assign queue_context[entry] = context_q;
     end
 
     // A queue that holds a read will send one next cycle, so the room counts that read
@@ -174,10 +202,37 @@ module wau_issue #(
     assign record_room_next  = record_count_next <= 5'(RECORD_DEPTH - 1);
 
     // The stamp is the cycle in which the request register shows the read.
-    always_ff @(posedge clk) begin
-      if (issue) begin
-        record_context[record_write_q] <= head_context;
-        record_stamp[record_write_q]   <= now_q + 8'd1;
+    // The record entries share a clock gate by pairs, which keeps most of the saving with half
+    // the gates. The write enable of each entry stays on its data.
+    for (genvar pair = 0; pair < RECORD_DEPTH / 2; pair++) begin : g_record_pair
+      logic record_clk;
+
+      wau_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (issue & (record_write_q[3:1] == 3'(pair))),
+        .rst_n     (rst_local_n),
+        .scan_en   (scan_en),
+        .gated_clk (record_clk)
+      );
+
+      for (genvar half = 0; half < 2; half++) begin : g_record
+        localparam int ENTRY = 2 * pair + half;
+
+        logic                    record_here;
+        logic [CONTEXT_BITS-1:0] context_q;
+        logic [7:0]              stamp_q;
+
+        assign record_here = issue & (record_write_q == 4'(ENTRY));
+
+        always_ff @(posedge record_clk) begin
+          if (record_here) begin
+            context_q <= head_context;
+            stamp_q   <= now_q + 8'd1;
+          end
+        end
+
+        assign record_context[ENTRY] = context_q;
+        assign record_stamp[ENTRY]   = stamp_q;
       end
     end
 

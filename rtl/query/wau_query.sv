@@ -145,6 +145,7 @@ module wau_query #(
   ) u_split (
     .clk              (clk),
     .rst_local_n      (rst_local_n),
+    .scan_en          (scan_en),
     .phase_start      (build_done_q),
     .start_rows       (rows_in_q),
     .rows             (rows_q),
@@ -189,6 +190,7 @@ module wau_query #(
   ) u_issue (
     .clk              (clk),
     .rst_local_n      (rst_local_n),
+    .scan_en          (scan_en),
     .push_first       (push_first),
     .push_second      (push_second),
     .first_addr       (first_addr),
