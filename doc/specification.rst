@@ -513,11 +513,19 @@ on while its local reset is asserted, so that a reset clears the registers behin
    * - level
      - gated registers
    * - ``wau_bank``
-     - build reducer and read reducer data stages
+     - build reducer and read reducer data stages, each read queue entry
    * - ``wau_query``
-     - each context's registers
+     - each context's registers, each issue queue entry, each pair of issue record entries,
+       the frame split's stage 1, stage 2 and pending registers
    * - ``telesto_wau``
-     - the gather's level registers
+     - the gather's level registers and write bus register, each ingest leaf lane and each leaf
+       entry's group and last flag
+
+A register group goes behind a gate only where the RTL already has a load enable for it, and the
+enable stays on the data as well. The register then holds exactly as before while the gate is
+forced open in reset or scan shift. ``make gate-activity-LEVEL`` runs the workload on the RTL
+and lists, from the routed netlist, the flops behind each gate with the gate's enable duty, and
+the ungated registers by how often they load.
 
 Resets
 ======
