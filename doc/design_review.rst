@@ -359,6 +359,20 @@ Verification.
        ``u_apb.frame_stall_q``), and the ECO's patches, layout script and sign-off configuration
        are no longer part of the build.
      - ``wau_tb`` (all twelve runs), ``make formal`` (APB stall flags), sign-off of the top
+   * - DR-36
+     - A gate in front of each memory clock puts the gate's delay, about 50 ps at the slow corner,
+       into the memory clock, and its enable is the memory's access enable, a decode of queue
+       state one cycle deep. Hooked where a register's clock would be, the memory clock arrived
+       30 to 57 ps after the registers', which costs setup on the read data and hold on every
+       memory input, and a test enable held low in shift would stop the memories during scan.
+     - medium
+     - Each memory gate stands beside its macro, and the flow taps it one or two levels up the
+       tree, whichever timing puts nearer the registers' median arrival. ``make
+       measure-memory-clocks-LEVEL`` fails unless each memory clock lies within 25 ps of that
+       median, each gate's enable has 10 ps of setup at the slow corner, the gates and the
+       memory inputs keep 5 ps of hold at both corners, and each gate's test enable comes from
+       ``scan_en`` alone.
+     - ``make measure-memory-clocks-wau_bank``, ``-wau_query``, scan shift of every chain
 
 Noted items
 ===========

@@ -505,7 +505,11 @@ or a holding register that is stable while the other side samples it.
 
 Clock gating uses the ICG cell ``ICGx1_ASAP7_75t_R`` behind ``wau_clock_gate``, with
 ``ENA = enable | ~rst_local_n`` and the test enable on ``scan_en``. The gate is therefore forced
-on while its local reset is asserted, so that a reset clears the registers behind it.
+on while its local reset is asserted, so that a reset clears the registers behind it. Each
+memory clock pin has a gate of its own (``HIGH_DRIVE``, ``ICGx8DC_ASAP7_75t_R``, because the
+smallest gate drives the 25 fF clock pin of a memory in some 200 ps at the slow corner), enabled
+by the memory's own access enable: ``ce_in`` of each ``fakeram_256x128``, ``ren_in`` and
+``wen_in`` for the read and write clocks of ``fakeregfile_128x64``. Power gives the reason.
 
 .. list-table::
    :header-rows: 1
@@ -513,10 +517,12 @@ on while its local reset is asserted, so that a reset clears the registers behin
    * - level
      - gated registers
    * - ``wau_bank``
-     - build reducer and read reducer data stages, each read queue entry
+     - each of the four memories, build reducer and read reducer data stages, each read queue
+       entry
    * - ``wau_query``
-     - each context's registers, each issue queue entry, each pair of issue record entries,
-       the frame split's stage 1, stage 2 and pending registers
+     - the output buffer's read and write clocks, each context's registers, each issue queue
+       entry, each pair of issue record entries, the frame split's stage 1, stage 2 and pending
+       registers
    * - ``telesto_wau``
      - the gather's level registers and write bus register, each ingest leaf lane and each leaf
        entry's group and last flag
@@ -1027,6 +1033,105 @@ clock pin beside the corner. Each branch is balanced against that partition's ow
 delay as its timing views give it, so that the registers of all partitions and the top's
 stations see the same mean clock arrival. This lets stations s0 and s2 meet hold into the bank
 registers at the fast corner. ``pclk`` has a small tree of its own in the top corner.
+
+Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
+tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a
+buffer of its own beside a tree buffer, from the net of the leaf nearest the gate's parent or
+from the net above it. The flow times both taps and keeps the one that brings the memory clock
+nearer the registers' median arrival, because the gate and the wire to it take about as long as
+one to two tree buffers. ``make measure-memory-clocks-LEVEL`` checks the result at the slow and
+the fast corner: each memory clock within 25 ps of the registers' median arrival, each gate's
+enable at least 10 ps inside setup at the slow corner, 5 ps of hold at the gates and the memory
+inputs, and each gate's test enable from ``scan_en`` alone.
+
+Power
+=====
+
+Power is the sign-off's figure on the workload run at the typical corner, the unit counting each
+partition copy at its own run's power. The specification's fixed memory power (4 mW for each
+``fakeram_256x128``, 2 mW for the register file) stays in every figure. Release 1.5 drew 149.0 mW
+(record of release 1.5) against the goal of 115 mW for release 1.6, split as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (release 1.5, mW)
+     - ``wau_bank``, each
+     - ``wau_query``
+     - top's own cells
+   * - memories, fixed by the specification
+     - 16.00
+     - 2.00
+     - 0
+   * - memories, the kit views' clock and access energy
+     - 12.72
+     - 6.21
+     - 0
+   * - clock tree and register clock gates
+     - 0.38
+     - 2.42
+     - 1.66
+   * - registers
+     - 0.74
+     - 6.34
+     - 3.69
+   * - hold, port and repair buffers
+     - 0.48
+     - 0.80
+     - 1.27
+   * - other logic
+     - 0.32
+     - 1.87
+     - 0.21
+   * - total
+     - 30.64
+     - 19.62
+     - 6.83
+
+The kit's memory views charge 1.345 pJ at every clock edge, whatever ``ce_in`` does (3.03 mW at
+1.125 GHz for each ``fakeram_256x128``, and the same on each of the register file's two clocks).
+On the workload the bank's pair 0 is accessed in 14.9% of the cycles and pair 1 in 31.4%, the
+register file's read and write ports in 32.4%. About 40 mW of the 149 mW therefore clocked idle
+memories, and that is the first measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected saving
+     - where it is judged
+   * - a clock gate on each memory clock, enabled in access cycles only (Clocks and modes)
+     - 9.3 mW a bank, 4.1 mW in the query partition, 41 mW for the unit
+     - the sign-off power check on each routed partition
+   * - clock gates on register groups that load in few cycles, where the RTL has a load enable
+       (Clocks and modes): the issue queue and record entries and the frame split's stages in the
+       query partition, the ingest's leaf lanes and the gather's write bus at the top, the bank's
+       read queue entries
+     - about 2.5 mW in the query partition, 1.5 mW at the top, under 0.1 mW a bank, from the
+       enable duties of ``make gate-activity-LEVEL``
+     - the sign-off power check on each routed level, with and without each group
+
+The measured savings, the gating duties and the figures of the release are in the run record of
+release 1.6. The saving of the memory gates holds for the kit's views alone: a compiled SRAM
+spends most of its energy per access, so there the same gates would save far less, and the
+figure is an estimate.
+
+Measures considered and not taken:
+
+* Gating registers that load rarely but have no load enable in the RTL (the issue's response
+  registers, the combine stages, the gather's aggregate registers, the stations), because a new
+  enable changes their function and their timing, which the locked testbench and the margins
+  would have to show again.
+* Gating the output buffer's ``slot_last_q`` and FIFO and the bank's ``write_data_q``, which load
+  in 0%, 11% and 12% of the cycles: left for a later release, because the bank's write data
+  registers sit on its input ports, whose hold and setup window is the tightest of the
+  partition, and the output buffer's saving is under 0.2 mW.
+* Smaller clock tree leaves, other clock wiring layers and other repair settings. The clock tree
+  is 0.4 mW a bank, 2.4 to 2.7 mW in the query partition and 1.7 mW at the top, and the reports
+  show no leaf or layer that costs more than its load asks for. The query partition's repair
+  margins were raised for timing, which costs some 0.4 mW of hold buffers.
+* Leakage recovery by threshold voltage: leakage is 0.5 mW a bank and 0.2 mW in the query
+  partition.
 
 Spare cells
 ===========
