@@ -102,7 +102,6 @@ module wau_bank (
   wau_bank_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_local_n),
-    .scan_en     (scan_en),
     .write_valid (write_valid_q),
     .write_addr  (write_addr_q),
     .read_valid  (read_valid_q),

@@ -6,7 +6,6 @@
 module wau_bank_queue (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
 
   input  logic       write_valid,
   input  logic [8:0] write_addr,
@@ -48,33 +47,11 @@ module wau_bank_queue (
   assign push           = read_valid & (waiting | write_valid);
 
   // read storage
-  // Each entry has its own clock gate. The push stays on the data as well, so an entry holds as
-  // before while its gate is forced open in reset or scan shift.
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic       entry_push;
-    logic       entry_clk;
-    logic [8:0] addr_q;
-    logic [3:0] mask_q;
-
-    assign entry_push = push & (tail == 2'(entry));
-
-    wau_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (entry_push),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (entry_push) begin
-        addr_q <= read_addr;
-        mask_q <= read_mask;
-      end
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_addr[tail] <= read_addr;
+      entry_mask[tail] <= read_mask;
     end
-
-    assign entry_addr[entry] = addr_q;
-    assign entry_mask[entry] = mask_q;
   end
 
   always_ff @(posedge clk) begin
