@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
 
