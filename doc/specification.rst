@@ -517,8 +517,7 @@ by the memory's own access enable: ``ce_in`` of each ``fakeram_256x128``, ``ren_
    * - level
      - gated registers
    * - ``wau_bank``
-     - each of the four memories, build reducer and read reducer data stages, each read queue
-       entry
+     - each of the four memories, build reducer and read reducer data stages
    * - ``wau_query``
      - the output buffer's read and write clocks, each context's registers, each issue queue
        entry, each pair of issue record entries, the frame split's stage 1, stage 2 and pending
@@ -1105,10 +1104,9 @@ memories, and that is the first measure.
      - the sign-off power check on each routed partition
    * - clock gates on register groups that load in few cycles, where the RTL has a load enable
        (Clocks and modes): the issue queue and record entries and the frame split's stages in the
-       query partition, the ingest's leaf lanes and the gather's write bus at the top, the bank's
-       read queue entries
-     - about 2.5 mW in the query partition, 1.5 mW at the top, under 0.1 mW a bank, from the
-       enable duties of ``make gate-activity-LEVEL``
+       query partition, the ingest's leaf lanes and the gather's write bus at the top
+     - about 2.5 mW in the query partition and 1.5 mW at the top, from the enable duties of
+       ``make gate-activity-LEVEL``
      - the sign-off power check on each routed level, with and without each group
 
 The measured savings, the gating duties and the figures of the release are in the run record of
@@ -1122,6 +1120,9 @@ Measures considered and not taken:
   registers, the combine stages, the gather's aggregate registers, the stations), because a new
   enable changes their function and their timing, which the locked testbench and the margins
   would have to show again.
+* Gating the bank's read queue entries, which saved 0.04 mW a bank on the routed layout: with
+  them the banks' timing views changed, and the top's repair after global routing filled the
+  south strip at channel c1 with buffers until the route overflowed there.
 * Gating the output buffer's ``slot_last_q`` and FIFO and the bank's ``write_data_q``, which load
   in 0%, 11% and 12% of the cycles: left for a later release, because the bank's write data
   registers sit on its input ports, whose hold and setup window is the tightest of the
