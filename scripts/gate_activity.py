@@ -192,22 +192,29 @@ def main():
         raise SystemExit(f"the clock {args.scope}.{args.clock} never rose")
 
     # gated groups: flop-weighted enable duty
-    gate_rows = defaultdict(lambda: [0, 0, 0.0])
+    # A gate with no flops behind it clocks a memory; its row gives the gate's own enable duty.
+    gate_rows = defaultdict(lambda: [0, 0, 0.0, 0.0])
     for gate, members in behind.items():
         row = gate_rows[group_of(gate.rsplit(".u_icg", 1)[0])]
         duty = high[enable_code[gate]] / cycles
         row[0] += 1
         row[1] += len(members)
         row[2] += duty * len(members)
+        row[3] += duty
     total_gated = sum(row[1] for row in gate_rows.values())
     weighted = sum(row[2] for row in gate_rows.values())
 
+    memory_gates = sum(1 for members in behind.values() if not members)
     print(f"level {args.scope}: {cycles} cycles, {len(flops)} flops, {total_gated} behind "
-          f"{len(behind)} gates, mean enable duty {100 * weighted / max(total_gated, 1):.1f}%")
+          f"{len(behind) - memory_gates} gates, mean enable duty {100 * weighted / max(total_gated, 1):.1f}%; "
+          f"{memory_gates} memory clock gates")
     print()
     print(f"{'gated group':56} {'gates':>6} {'flops':>6} {'enable duty':>12}")
-    for group, (count, members, duty) in sorted(gate_rows.items()):
-        print(f"{group:56} {count:6} {members:6} {100 * duty / max(members, 1):11.1f}%")
+    for group, (count, members, duty, gate_duty) in sorted(gate_rows.items()):
+        if members:
+            print(f"{group:56} {count:6} {members:6} {100 * duty / members:11.1f}%")
+        else:
+            print(f"{group:56} {count:6} {'memory':>6} {100 * gate_duty / count:11.1f}%")
 
     # ungated groups: cycles in which a register took a new value
     load_rows = defaultdict(lambda: [0, 0.0])
