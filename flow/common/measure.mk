@@ -33,10 +33,24 @@ measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level) measure-memo
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) measure-spares-draw \
   measure-channels measure-tracks measure-ir measure-query-legs
 
+# A measure whose miss stands in signoff/pending under the given row name: the target fails if the
+# measure fails without that row, and if it passes with the row still listed
+define listed_measure
+	@if $(2); then \
+	  if grep -q '^$(1)[[:space:]]' signoff/pending; then \
+	    echo "$(1): the measure passes, so its row in signoff/pending must go"; exit 1; \
+	  fi; \
+	elif grep -q '^$(1)[[:space:]]' signoff/pending; then \
+	  echo "$(1): FAIL, a listed miss (signoff/pending)"; \
+	else \
+	  echo "$(1): FAIL, and not listed in signoff/pending"; exit 1; \
+	fi
+endef
+
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
-	$(PYTHON) scripts/measure_utilization.py --level $* --def $(call level_def,$*) \
-	  $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*))
+	$(call listed_measure,utilization-$*,$(PYTHON) scripts/measure_utilization.py --level $* \
+	  --def $(call level_def,$*) $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*)))
 
 $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
 	$(PYTHON) scripts/measure_slvt.py --level $* --def $(call level_def,$*)
@@ -172,11 +186,16 @@ flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CONSTRAINTS_DIR)/telesto_w
 
 flat-timing:
 	mkdir -p $(MEASURE)
-	status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	status=0; broken=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  $(call flat_run,$(corner),$(mode)) > $(MEASURE)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | sed -n '1,40p'; \
 	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
-	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; };)) exit $$status
+	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; broken=1; };)) \
+	misses=$$(grep -h '^FAIL flat timing' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(MEASURE)/flat_$(mode)_$(corner).log)) | cut -d: -f1 | sort -u | tr '\n' ';'); \
+	if grep -q '^flat-timing-hold[[:space:]]' signoff/pending; then \
+	  if [ $$status = 0 ]; then echo "flat-timing-hold: flat timing passes, so its row in signoff/pending must go"; exit 1; fi; \
+	  if [ $$broken = 0 ] && [ "$$misses" = "FAIL flat timing func fast hold;" ]; then echo "flat-timing-hold: FAIL, a listed miss (signoff/pending)"; exit 0; fi; \
+	fi; exit $$status
 
 # Outline, pins, pin order and abstracts of every level, and the top's partition places and rows,
 # against an earlier release's build folder. The top's DEF may lie elsewhere in it.

@@ -70,10 +70,16 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired here alone, so it aims at 25 ps: at 15 ps the first flops behind scan_in[29]
+# and scan_in[30] came out of routing 5 ps short at the fast corner.
+export HOLD_SLACK_MARGIN = 25
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+# No repair after global routing. Every net from the west half to s2 and the east banks crosses
+# x = 209.8 um in the south strip, which holds 398 horizontal tracks, and the repair's buffers
+# split nets there until up to 594 crossed it. Timing is repaired after the clock tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
