@@ -17,7 +17,7 @@ SPARE_GROUP = "spare cells"
 SPARE_NAME = re.compile(r"spare_(c\d+)_")
 
 # Clock gates of the partitions' memories, drawn framed over the partitions
-MEMORY_GATE = 0xd0021b
+MEMORY_GATE = 0x000000
 MEMORY_GATE_NAME = re.compile(r"u_sram\w*[./](u_clock_gate|u_read_gate|u_write_gate)[./]")
 MEMORY_GATE_FRAME = 3.0
 
