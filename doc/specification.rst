@@ -1033,6 +1033,11 @@ delay as its timing views give it, so that the registers of all partitions and t
 stations see the same mean clock arrival. This lets stations s0 and s2 meet hold into the bank
 registers at the fast corner. ``pclk`` has a small tree of its own in the top corner.
 
+The top is repaired once, after its clock tree, with a 25 ps hold margin, and not after global
+routing. Every net between the west half and s2 or the east banks crosses x = 209.8 um in the
+south strip, which holds 398 horizontal tracks, and the repair after global routing split nets
+there with buffers until some 600 crossed it and the route failed.
+
 Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
 tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a
 buffer of its own beside a tree buffer, from the net of the leaf nearest the gate's parent or
@@ -1273,8 +1278,8 @@ cell must find a spare of each kind.
      - 97.3
      - 0.11%
 
-The unit carries 4 x 22 + 32 + 91 = 211 clusters. The top's control clusters follow its placement,
-so their count can move by one or two when the logic under them moves. The figures are those of
+The unit carries 4 x 22 + 32 + 93 = 213 clusters at release 1.6. The top's control clusters
+follow its placement, so their count can move by one or two when the logic under them moves. The figures are those of
 the spare measure on the placed DEF of ``make place-telesto_wau``, with the partitions of release
 1.5. The make targets of the measure take the routed DEF instead where one exists.
 
@@ -1445,14 +1450,13 @@ ECO 2's size the top's worst distances stay those of the untouched grid elsewher
 margin lies between one ECO 2 and one and a half, so a second change of that size near the slave
 would need a respin of the spares.
 
-The top with control clusters has not yet been routed. In ``make final-telesto_wau`` its global
-route stopped twice with ``GRT-0232`` after the repair that follows it (1,498 and 1,393 overflows,
-at the cut through x = 209.8 um that 620 nets cross over 398 tracks, in the south channel under
-the banks). The first run had this plan and the second one with a minimum of four control cells
-a tile (nine clusters). The same flow without control clusters routes with no overflow and gives
-release 1.5's layout exactly. The spares add no net across that cut, so we read the failure as
-the repair's sensitivity to a changed placement (after the route it inserted 638 setup buffers
-here, against 198 without the clusters). The plan stays provisional until a routed top is shown.
+The route of the top with control clusters first stopped with ``GRT-0232`` after the repair that
+follows global routing, at the cut through x = 209.8 um, where every net between the west half and
+s2 or the east banks crosses the south strip over 398 horizontal tracks. The spares add no net
+across that cut. The repair's buffers split nets there until some 600 crossed it, so the top is no
+longer repaired after global routing (Clock tree). The routed top of release 1.6 has 93 clusters
+(81 grid, 12 control) and passes the spare measure with every kind within 12.3 um, 13.2 um after a
+draw of ECO 2's size near the APB slave (record of release 1.6).
 
 The partitions get no control clusters. The bank's control is its queue and address registers,
 about 60 narrow registers in a strip that its 22 grid clusters cover. Each bank change is a patch

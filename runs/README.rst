@@ -438,3 +438,36 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,241
      - 070d134
      - release-1.5
+   * - 2026-12-24
+     - wau_bank
+     - release 1.6, memory clock gates, SIGNOFF PASS, release run PASS
+     - +24.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 6,567
+     - a1d1fd1
+     - release-1.6
+   * - 2026-12-24
+     - wau_query
+     - release 1.6, memory and register clock gates, SIGNOFF PASS, release run PASS
+     - +10.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,645
+     - a1d1fd1
+     - release-1.6
+   * - 2026-12-24
+     - telesto_wau
+     - release 1.6, ECO 2 in the RTL, control spares, register clock gates, 103.7 mW, SIGNOFF PASS, release run PASS
+     - +35.1
+     - 0
+     - +2.0
+     - 1
+     - 0
+     - 62,046
+     - a1d1fd1
+     - release-1.6

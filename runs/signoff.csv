@@ -16,23 +16,6 @@ telesto_wau,setup_slack_ns,0.035104
 telesto_wau,synth_cells,9381
 telesto_wau,timed_endpoints,17590
 telesto_wau,wire_length_um,179803
-telesto_wau_eco,bench_round_trip_cycles,9
-telesto_wau_eco,bench_workload_cycles,7779
-telesto_wau_eco,bench_workload_results,4096
-telesto_wau_eco,cell_area_um2,2616.99
-telesto_wau_eco,core_area_um2,84575.1
-telesto_wau_eco,cycles_per_result,1.89917
-telesto_wau_eco,die_area_um2,84640
-telesto_wau_eco,excepted_endpoints,564
-telesto_wau_eco,exceptions,18
-telesto_wau_eco,hold_slack_ns,0.01328
-telesto_wau_eco,max_delays_ns,10.889
-telesto_wau_eco,period_ns,0.889
-telesto_wau_eco,power_mw,149.03
-telesto_wau_eco,setup_slack_ns,0.067001
-telesto_wau_eco,synth_cells,9155
-telesto_wau_eco,timed_endpoints,17568
-telesto_wau_eco,wire_length_um,198664
 wau_bank,cell_area_um2,902.152
 wau_bank,core_area_um2,6253.42
 wau_bank,die_area_um2,12789
