@@ -253,9 +253,9 @@ The release runs followed in the same checkout, one at a time:
 
     SIGNOFF PASS wau_bank: 27 passed (release run, 168 s)
     SIGNOFF PASS wau_query: 27 passed (release run, 488 s)
+    SIGNOFF PASS telesto_wau: 29 passed (release run, 937 s)
 
-The release run of ``telesto_wau`` was still running when this record was
-written, and ``make handoff``, ``make handoff-check``, ``make frame-check`` against release 1.5's
+When this record was written ``make handoff``, ``make handoff-check``, ``make frame-check`` against release 1.5's
 build and ``make docs-figures`` had not run yet; ``doc/generated`` is release 1.5's. The figures of
 the sign-off runs in ``make signoff`` equal those of the ``--record`` runs in ``runs/signoff.csv``.
 
