@@ -103,6 +103,17 @@ foreach {check side} {setup max hold min} {
   puts [format "%s flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check $worst $total]
 }
 
+# Worst paths of the whole unit, so that a miss anywhere is traced in the log
+foreach {check side} {setup max hold min} {
+  puts "worst $check paths of the unit"
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -sort_by_slack] {
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    puts [format "  %8.1f ps  %s -> %s" [expr {[$path_end slack] * 1e12}] $start [get_full_name [$path_end pin]]]
+  }
+}
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
 # Paths across a partition boundary
 set boundary [get_pins -of_objects [get_cells [dict keys $partitions]]]
 foreach {check side} {setup max hold min} {

@@ -188,7 +188,7 @@ flat-timing:
 	mkdir -p $(MEASURE)
 	status=0; broken=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  $(call flat_run,$(corner),$(mode)) > $(MEASURE)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | sed -n '1,40p'; \
+	  grep -E '^(PASS|FAIL|note:|flat timing|worst|  )' $(MEASURE)/flat_$(mode)_$(corner).log | sed -n '1,60p'; \
 	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
 	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; broken=1; };)) \
 	misses=$$(grep -h '^FAIL flat timing' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(MEASURE)/flat_$(mode)_$(corner).log)) | cut -d: -f1 | sort -u | tr '\n' ';' || true); \
