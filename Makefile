@@ -66,6 +66,9 @@ ROUTE_SCRIPTS := flow/common/settings.mk
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 
+# Each level's own hook scripts and settings, which every layout stage counts among its inputs
+level_scripts = $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.py))
+
 # Work folders of the stock flow. Its stages run one after the other even under make -j, since a
 # call may name several stages that read each other's results.
 flow_work = $(CURDIR)/$(BUILD)/flow/$(1)
@@ -103,7 +106,7 @@ run-synth-%:
 # Floorplan, macros, taps, power grid and the scan swap
 floorplan-%: synth-%
 	$(STAMP) $(BUILD)/$*/.stamp/floorplan $(BUILD)/$*/floorplan.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/synth.v $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(FLOORPLAN_SCRIPTS) \
+	  $(BUILD)/$*/synth.v $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(FLOORPLAN_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-floorplan-$*
 
 run-floorplan-%:
@@ -115,7 +118,7 @@ run-floorplan-%:
 # Timing-driven global placement, scan stitch, repair, and the placed reports
 place-%: floorplan-%
 	$(STAMP) $(BUILD)/$*/.stamp/place $(BUILD)/$*/placed.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/floorplan.def $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(PLACE_SCRIPTS) \
+	  $(BUILD)/$*/floorplan.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(PLACE_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-place-$*
 
 run-place-%:
@@ -137,7 +140,7 @@ check-%: place-%
 # placed database with the scan chains and the repair of the placed step.
 cts-%: place-%
 	$(STAMP) $(BUILD)/$*/.stamp/cts $(call flow_results,$*)/4_cts.odb "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/placed.def $(SDC_$*) $(SDC_SHARED) flow/$*/config.mk $(CTS_SCRIPTS) \
+	  $(BUILD)/$*/placed.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(CTS_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-cts-$*
 
 run-cts-%:
@@ -149,7 +152,7 @@ run-cts-%:
 # Global route with repair, antenna repair, detailed route and fill cells
 route-%: cts-%
 	$(STAMP) $(BUILD)/$*/.stamp/route $(call flow_results,$*)/5_route.odb "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/4_cts.odb flow/$*/config.mk $(ROUTE_SCRIPTS) \
+	  $(call flow_results,$*)/4_cts.odb $(call level_scripts,$*) $(ROUTE_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-route-$*
 
 run-route-%:
@@ -159,7 +162,7 @@ run-route-%:
 # Final database, extraction, GDS, the hand-over files, the views and the run's figures
 final-%: route-%
 	$(STAMP) $(BUILD)/$*/.stamp/final $(BUILD)/$*/final.gds "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/5_route.odb $(SDC_$*) flow/$*/config.mk $(FINAL_SCRIPTS) \
+	  $(call flow_results,$*)/5_route.odb $(SDC_$*) $(call level_scripts,$*) $(FINAL_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-final-$*
 
 run-final-%:
