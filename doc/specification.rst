@@ -1036,7 +1036,12 @@ registers at the fast corner. ``pclk`` has a small tree of its own in the top co
 The top is repaired once, after its clock tree, with a 25 ps hold margin, and not after global
 routing. Every net between the west half and s2 or the east banks crosses x = 209.8 um in the
 south strip, which holds 398 horizontal tracks, and the repair after global routing split nets
-there with buffers until some 600 crossed it and the route failed.
+there with buffers until some 600 crossed it and the route failed. The repair after the tree
+works on placement estimates, and routing took up to 23 ps of hold off the paths from
+``scan_in[0..35]`` to the first flop of each chain, so the flow's constraints give those inputs a
+minimum delay of -15 ps in implementation runs only; sign-off keeps the budget of 0 ps. The top's
+worst hold at the fast corner went from +2.0 ps, on chain 30's first flop, to +13.6 ps, on
+``s_row_tdata[5]``, and chain 30's path is no longer among the clock's five worst (up to +14.5 ps).
 
 Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
 tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a

@@ -2,20 +2,20 @@ name,figure,value
 telesto_wau,bench_round_trip_cycles,9
 telesto_wau,bench_workload_cycles,7779
 telesto_wau,bench_workload_results,4096
-telesto_wau,cell_area_um2,2422.23
+telesto_wau,cell_area_um2,2426.23
 telesto_wau,core_area_um2,84575.1
 telesto_wau,cycles_per_result,1.89917
 telesto_wau,die_area_um2,84640
 telesto_wau,excepted_endpoints,564
 telesto_wau,exceptions,18
-telesto_wau,hold_slack_ns,0.002045
+telesto_wau,hold_slack_ns,0.013569
 telesto_wau,max_delays_ns,10.889
 telesto_wau,period_ns,0.889
-telesto_wau,power_mw,103.711
-telesto_wau,setup_slack_ns,0.035104
+telesto_wau,power_mw,103.722
+telesto_wau,setup_slack_ns,0.035739
 telesto_wau,synth_cells,9381
 telesto_wau,timed_endpoints,17590
-telesto_wau,wire_length_um,179803
+telesto_wau,wire_length_um,179879
 wau_bank,cell_area_um2,902.152
 wau_bank,core_area_um2,6253.42
 wau_bank,die_area_um2,12789

@@ -71,7 +71,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 # Hold is repaired here alone, so it aims at 25 ps: at 15 ps the first flops behind scan_in[29]
-# and scan_in[30] came out of routing 5 ps short at the fast corner.
+# and scan_in[30] came out of routing 5 ps short at the fast corner. At 25 ps those paths still
+# lost up to 23 ps in routing, so the constraints add 15 ps to them in implementation runs.
 export HOLD_SLACK_MARGIN = 25
 
 # Routing
