@@ -1460,7 +1460,7 @@ follows global routing, at the cut through x = 209.8 um, where every net between
 s2 or the east banks crosses the south strip over 398 horizontal tracks. The spares add no net
 across that cut. The repair's buffers split nets there until some 600 crossed it, so the top is no
 longer repaired after global routing (Clock tree). The routed top of release 1.6 has 93 clusters
-(81 grid, 12 control) and passes the spare measure with every kind within 12.3 um, 13.2 um after a
+(81 grid, 12 control) and passes the spare measure with every kind within 12.2 um, 13.2 um after a
 draw of ECO 2's size near the APB slave (record of release 1.6).
 
 The partitions get no control clusters. The bank's control is its queue and address registers,

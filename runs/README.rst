@@ -471,3 +471,14 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,046
      - a1d1fd1
      - release-1.6
+   * - 2026-12-25
+     - telesto_wau
+     - release 1.6 at a064b32, scan inputs repaired for hold, 103.7 mW, SIGNOFF PASS, release run PASS
+     - +35.7
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 62,050
+     - a064b32
+     - release-1.6
