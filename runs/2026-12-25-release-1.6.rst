@@ -73,6 +73,13 @@ global routing (``repair_timing -recover_power``, at 50 and 100 percent of the p
 changes back in both runs, since they cost slack and saved 0.1% of area. Release 1.6 keeps the
 signed-off layout at 54.9% and +5.2 ps, a listed miss.
 
+Where the hold buffers stand: of the 2,293 hold buffers in this run's routed query netlist
+(``hold*`` instances of ``build/wau_query/final.v``), 1,261 drive a scan flop's SI pin, 616 drive
+another hold buffer, 189 drive a D pin and the rest drive other cells. The scan chains' links
+(QN to the next SI) take most of them, since one margin serves every path in the flow's repair. A
+smaller margin on the links alone, whose short wires leave the extraction little room to differ,
+is the next measure to try; it is not tried here.
+
 Run
 ===
 
