@@ -61,8 +61,9 @@ FLOORPLAN_SCRIPTS := flow/common/settings.mk flow/common/outline.tcl flow/common
 PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common/scan_stitch.tcl \
   flow/common/feedthroughs.tcl flow/common/placed.tcl flow/common/cell_counts.py \
   flow/common/global_place_post.tcl flow/common/memory_gates.tcl flow/common/spares.tcl
-CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl
-ROUTE_SCRIPTS := flow/common/settings.mk
+CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl \
+  flow/common/scan_links.tcl
+ROUTE_SCRIPTS := flow/common/settings.mk flow/common/scan_links.tcl flow/common/global_route_links.tcl
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 

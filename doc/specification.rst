@@ -711,6 +711,17 @@ flops. The top's flops in channel c2 (station s2) form two chains of their own, 
 crosses a bank, which leaves the six column chains at 493 flops and little room. The bank and query
 chains are stitched in their placed netlists, and ``scan_out`` is tied to 0 in the RTL.
 
+The shift paths are repaired for hold in the implementation runs, which leave ``scan_en`` free.
+A link of a chain, from one scan flop's output to the next flop's SI pin, is a short local wire,
+on which the sign-off extraction has little room to differ from the flow's estimate. In the query
+partition, whose 5,005 scan flops took most of its hold buffers (1,261 of 2,293 drove an SI pin
+and 616 another hold buffer at release 1.6's first run), the links get a hold margin of their own
+(``SCAN_LINK_HOLD_MARGIN``, 6 ps) in place of the partition's 20 ps. The repair after the clock
+tree and after global routing leaves the links out by a hold-only false path and then repairs
+them alone at that margin; the paths from ``scan_in`` keep the main margin. The exception lives
+only inside those two steps: the constraints that the flow writes after global routing, the
+partition's views and sign-off carry none, and sign-off times every link in both modes.
+
 Floorplan
 =========
 

@@ -186,6 +186,11 @@ global_connect
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
 set_propagated_clock [all_clocks]
+set scan_links [info exists ::env(SCAN_LINK_HOLD_MARGIN)]
+if {$scan_links} {
+  source [file join [file dirname [info script]] scan_links.tcl]
+  scan_links_exclude
+}
 
 # Repair and legalize
 # Every SRAM input asks for 50 ps of hold, which takes several buffers a pin at the fast corner,
@@ -193,6 +198,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
+# The scan chains' links at their own margin, then out of the repair after global routing again,
+# which the constraints written at the end of this stage carry.
+if {$scan_links} {
+  estimate_parasitics -placement
+  scan_links_repair
+  detailed_placement
+  scan_links_exclude
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

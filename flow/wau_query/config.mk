@@ -15,3 +15,11 @@ export PLACE_DENSITY = 0.62
 # in turn, and a setup margin of 20 ps left hold repair short of its margin on the same paths.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
+
+# The scan chains' links (one scan flop's output to the next SI) get a hold margin of their own,
+# which the hooks after the clock tree and after global routing repair (scan_links.tcl). Of the
+# 2,293 hold buffers that one 20 ps margin gave, 1,261 drove an SI pin and 616 another hold buffer.
+# With the links at 6 ps the partition signed off its timing at +12.5 ps setup and +7.2 ps hold
+# (--only timing), with 65 um2 fewer cells.
+export SCAN_LINK_HOLD_MARGIN = 6
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../common/global_route_links.tcl
