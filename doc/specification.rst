@@ -1051,8 +1051,8 @@ there with buffers until some 600 crossed it and the route failed. The repair af
 works on placement estimates, and routing took up to 23 ps of hold off the paths from
 ``scan_in[0..35]`` to the first flop of each chain, so the flow's constraints give those inputs a
 minimum delay of -15 ps in implementation runs only; sign-off keeps the budget of 0 ps. The top's
-worst hold at the fast corner went from +2.0 ps, on chain 30's first flop, to +13.6 ps, on
-``s_row_tdata[5]``, and chain 30's path is no longer among the clock's five worst (up to +14.5 ps).
+worst hold at the fast corner went from +2.0 ps, on chain 30's first flop, to +12.8 ps, on
+``s_row_tdata[5]``, and chain 30's path is no longer among the clock's five worst (up to +16.1 ps).
 
 Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
 tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a
