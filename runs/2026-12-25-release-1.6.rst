@@ -6,8 +6,9 @@ The first run of release 1.6, commit a1d1fd1 (record ``runs/2026-12-24-release-1
 off every level and met the power goal, with three misses listed in ``signoff/pending``: the query
 partition's utilization, the top's hold margin and flat timing's hold at the fast corner. The
 hand-off, its check, the frame comparison with release 1.5 and the generated tables had not run.
-This run is of commit a064b32, which is release 1.6 from here on. It closes the top's hold margin
-and the flat-timing miss; the query partition's utilization stays a listed miss.
+This run is of commit a064b32. It closes the top's hold margin and the flat-timing miss; the query
+partition's utilization stays a listed miss. A third run, of commit bb31c0d (record
+``runs/2026-12-25-release-1.6-links.rst``), is release 1.6.
 
 What changed since a1d1fd1
 ==========================
@@ -78,7 +79,7 @@ Where the hold buffers stand: of the 2,293 hold buffers in this run's routed que
 another hold buffer, 189 drive a D pin and the rest drive other cells. The scan chains' links
 (QN to the next SI) take most of them, since one margin serves every path in the flow's repair. A
 smaller margin on the links alone, whose short wires leave the extraction little room to differ,
-is the next measure to try; it is not tried here.
+is the next measure to try; it is not tried here (the third run takes it).
 
 Run
 ===

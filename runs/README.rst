@@ -482,3 +482,25 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,050
      - a064b32
      - release-1.6
+   * - 2026-12-25
+     - wau_query
+     - release 1.6 at bb31c0d, scan links repaired at a 6 ps hold margin, SIGNOFF PASS, release run PASS
+     - +12.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,580
+     - bb31c0d
+     - release-1.6-links
+   * - 2026-12-25
+     - telesto_wau
+     - release 1.6 at bb31c0d, on the query partition's new views, 103.9 mW, SIGNOFF PASS, release run PASS
+     - +63.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 62,060
+     - bb31c0d
+     - release-1.6-links
