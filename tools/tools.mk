@@ -7,6 +7,8 @@ EQCHECK ?= eqcheck
 # Place and route
 # The stock flow runs on laypnr, which takes OpenROAD's commands and variables.
 export OPENROAD_EXE := $(LAYPNR)
+# Timing ECO of the routed database, on the router's own post-route repair
+ROUTE_ECO_SCRIPT := tools/route_eco.tcl
 
 # Synthesis
 # The script takes its inputs from the environment. The stages folder guides equivalence.
