@@ -48,7 +48,10 @@ macro_libs = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACRO_$(1))))
 macro_lefs = $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(MACRO_$(1))))
 
 # Cells that the layout steps must not add. Scan flops are allowed, so that repair can size them.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+# The kit's weak cells (xp and x1p) stay out as the platform has them, except the HB delay cells,
+# which hold repair then takes in place of strong buffers (HB1xp67 has 80% of a BUFx2's area).
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  X*xp*_ASAP7* HAxp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 include tools/tools.mk
 include flow/common/checks.mk
@@ -62,8 +65,9 @@ PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common
   flow/common/feedthroughs.tcl flow/common/placed.tcl flow/common/cell_counts.py \
   flow/common/global_place_post.tcl flow/common/memory_gates.tcl flow/common/spares.tcl
 CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl \
-  flow/common/scan_links.tcl
-ROUTE_SCRIPTS := flow/common/settings.mk flow/common/scan_links.tcl flow/common/global_route_links.tcl
+  flow/common/scan_common.tcl flow/common/scan_leaf_order.tcl
+ROUTE_SCRIPTS := flow/common/settings.mk
+ECO_SCRIPTS := flow/common/settings.mk flow/common/frame_record.tcl $(ROUTE_ECO_SCRIPT)
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 
@@ -160,15 +164,43 @@ run-route-%:
 	$(call orfs,$*) clean_route
 	$(call orfs,$*) do-route
 
+# Timing ECO on the routed database: repair on extracted parasitics, incremental routing and
+# fillers again. The final stage starts from its database.
+eco-%: route-%
+	$(STAMP) $(BUILD)/$*/.stamp/eco $(call flow_results,$*)/5_4_eco.odb "$(FLOW_DONT_USE)" \
+	  $(call flow_results,$*)/5_route.odb $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(ECO_SCRIPTS) \
+	  -- $(MAKE) --no-print-directory run-eco-$*
+
+run-eco-%:
+	rm -f $(call flow_results,$*)/5_4_eco.odb $(call flow_results,$*)/5_4_eco.sdc
+	/usr/bin/time -a -o $(call flow_logs,$*)/5_4_eco.log -f 'Elapsed time: %E[h:]min:sec.' \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	grep -E "FLW-740[26]" $(call flow_logs,$*)/5_4_eco.log
+
+# The ECO's frame check must see a moved and a resized clock buffer
+eco-frame-bad-%: eco-%
+	FRAME_ODB=$(call flow_results,$*)/5_4_eco.odb $(OPENROAD_EXE) -no_init -exit tests/cases/eco_frame_bad.tcl \
+	  2>&1 | tee $(BUILD)/$*/eco_frame_bad.log | grep -E "FLW-7404|eco-frame-bad"
+	grep -q "^eco-frame-bad: a moved and a resized clock buffer caught" $(BUILD)/$*/eco_frame_bad.log
+
+# The stock finish from the ECO's database in place of its fill step
+define finish_from_eco
+	$(call orfs,$(1)) clean_finish
+	cp $(call flow_results,$(1))/5_4_eco.odb $(call flow_results,$(1))/6_1_fill.odb
+	cp $(call flow_results,$(1))/5_4_eco.sdc $(call flow_results,$(1))/6_1_fill.sdc
+	cp $(call flow_results,$(1))/5_4_eco.sdc $(call flow_results,$(1))/6_final.sdc
+	$(call orfs,$(1)) do-6_report elapsed
+endef
+
 # Final database, extraction, GDS, the hand-over files, the views and the run's figures
-final-%: route-%
+final-%: eco-%
 	$(STAMP) $(BUILD)/$*/.stamp/final $(BUILD)/$*/final.gds "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/5_route.odb $(SDC_$*) $(call level_scripts,$*) $(FINAL_SCRIPTS) \
+	  $(call flow_results,$*)/5_4_eco.odb $(SDC_$*) $(call level_scripts,$*) $(FINAL_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-final-$*
 
 run-final-%:
-	$(call orfs,$*) clean_finish
-	$(call orfs,$*) do-finish
+	$(call finish_from_eco,$*)
+	cp $(call flow_results,$*)/scan_chains.txt $(BUILD)/$*/scan_chains.txt
 	$(call orfs,$*) do-gds
 	cp $(call flow_results,$*)/6_final.def $(BUILD)/$*/final.def
 	cp $(call flow_results,$*)/6_final.v $(BUILD)/$*/final.v

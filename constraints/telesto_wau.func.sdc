@@ -62,10 +62,6 @@ set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max [expr {0.4 * $period}] $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 if {[info exists ::env(SCAN_FREE)]} {
-    # Implementation runs repair the chains' first flops against 15 ps more hold than the budget.
-    # The top is repaired once, after the clock tree, and routing took up to 23 ps off these
-    # paths: the first flop of chain 30 was repaired to +25 ps there and signed off at +2.0 ps.
-    set_input_delay {*}$outside -min -15 $core_scan_in
     set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
     # scan_en switches only in the shift mode, whose clocks run at 10 ns, so its setup gets four

@@ -62,14 +62,6 @@ set_input_delay {*}$outside -min 0 $east_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# Implementation runs repair hold on the east inputs against 5 ps more than the budget. On the
-# response lanes and the control group the sign-off extraction came out up to 10 ps short of the
-# flow's hold at the fast corner, while the repair's setup margin guards the other side. With 10 ps
-# more the same paths came out 2 ps short of the setup margin instead.
-if {[info exists ::env(SCAN_FREE)]} {
-    set_input_delay {*}$outside -min -5 $east_inputs
-}
-
 # Resets
 # rst_n comes from the top's reset pipeline and is registered at the pin like the east ports.
 # rst_async_n comes straight from the last flop of the reset synchronizer in the top corner, just

@@ -180,32 +180,29 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# Chains by clock leaf
+if {[info exists ::env(SCAN_LEAF_ORDER)]} {
+  source [file join [file dirname [info script]] scan_leaf_order.tcl]
+}
+
 # Constraints against the built tree
 # The input and output delays take the register nearest the mean clock arrival as reference
 # pin, which exists only now.
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
 set_propagated_clock [all_clocks]
-set scan_links [info exists ::env(SCAN_LINK_HOLD_MARGIN)]
-if {$scan_links} {
-  source [file join [file dirname [info script]] scan_links.tcl]
-  scan_links_exclude
-}
 
 # Repair and legalize
 # Every SRAM input asks for 50 ps of hold, which takes several buffers a pin at the fast corner,
 # so hold repair may add more buffers than its default share of the cells.
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 50
-detailed_placement
-# The scan chains' links at their own margin, then out of the repair after global routing again,
-# which the constraints written at the end of this stage carry.
-if {$scan_links} {
-  estimate_parasitics -placement
-  scan_links_repair
-  detailed_placement
-  scan_links_exclude
+# Slack beyond the margins goes back for area and leakage: smaller cells and higher Vt
+if {[info exists ::env(RECOVER_AREA_PERCENT)]} {
+  repair_timing -recover_power $::env(RECOVER_AREA_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

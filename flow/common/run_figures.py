@@ -10,7 +10,7 @@ ELAPSED = re.compile(r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)")
 STAGES = ("2_1_floorplan", "2_2_floorplan_macro", "2_3_floorplan_tapcell", "2_4_floorplan_pdn",
           "3_1_place_gp_skip_io", "3_2_place_iop", "3_3_place_gp", "3_4_place_resized",
           "3_5_place_dp", "3_6_place_repair_timing", "4_1_cts", "5_1_grt", "5_2_route",
-          "5_3_fillcell", "6_1_fill", "6_report")
+          "5_3_fillcell", "5_4_eco", "6_report")
 TIMING_KEYS = [f"{check}_{kind}_{corner}" for corner in ("slow", "fast")
                for check in ("setup", "hold") for kind in ("wns", "tns")]
 

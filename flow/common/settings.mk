@@ -50,12 +50,22 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Hold aims only a little above the constraints here, since the ECO after routing repairs hold on
+# extracted parasitics.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Timing ECO after routing, on extracted parasitics. Sign-off's uncertainty is in the constraints.
+# The ECO's own reading came within 0.8 ps of sign-off's hold at every level and read setup 1.8 to
+# 4.8 ps low, so the margins keep the release's bars of +5 ps hold and +10 ps setup. At 9 ps of
+# hold the query's response lanes and the bank's write data ran out of setup.
+export ECO_SETUP_MARGIN = 12
+export ECO_HOLD_MARGIN = 7
+export ECO_ROUTE_ARGS = -verbose 1
 
 # Views and GDS
 # The kit macros come without a layout, so their cells stay empty in the GDS.

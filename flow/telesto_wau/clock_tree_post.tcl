@@ -1,6 +1,11 @@
 # After the clock tree: constraints read again, balance report, repair
 
 
+# Chains by clock leaf, as in the partitions
+if {[info exists ::env(SCAN_LEAF_ORDER)]} {
+  source [file join [file dirname [info script]] .. common scan_leaf_order.tcl]
+}
+
 # Constraints against the built tree
 # The port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -68,12 +68,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The chains are regrouped by clock leaf after the tree, before hold repair (scan_leaf_order.tcl)
+export SCAN_LEAF_ORDER = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
-# Hold is repaired here alone, so it aims at 25 ps: at 15 ps the first flops behind scan_in[29]
-# and scan_in[30] came out of routing 5 ps short at the fast corner. At 25 ps those paths still
-# lost up to 23 ps in routing, so the constraints add 15 ps to them in implementation runs.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
@@ -84,6 +83,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = $(call geometry,unit_top_layer)
+
+# Timing ECO after routing, on extracted parasitics
+export ECO_SETUP_MARGIN = 12
+export ECO_HOLD_MARGIN = 7
+export ECO_ROUTE_ARGS = -verbose 1
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

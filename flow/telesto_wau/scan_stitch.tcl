@@ -188,7 +188,7 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name]} {
+    if {[regexp {^(BUF|HB)} $master_name]} {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       incr old_buffers
@@ -197,7 +197,7 @@ while {[llength $pending]} {
       }
       continue
     }
-    if {[regexp {^(INV|HB)} $master_name]} {
+    if {[string match INV* $master_name]} {
       utl::error FLW 7157 "[$inst getName] ($master_name) on scan_en is no plain buffer."
     }
     if {$net ne $scan_enable} {

@@ -1,6 +1,7 @@
 # Unit top: the flow on the partitions' abstracts, its sign-off and the floorplan checks
 
-TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
+TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk flow/common/scan_leaf_order.tcl \
+  $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
 TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
   flow/common/spares.tcl \
   $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
@@ -42,19 +43,19 @@ TOP_FINAL_SCRIPTS := flow/telesto_wau/config.mk flow/telesto_wau/layer_rc.tcl fl
   flow/common/run_figures.py
 TOP_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
-final-telesto_wau: route-telesto_wau $(addprefix final-,$(PARTITIONS))
+final-telesto_wau: eco-telesto_wau $(addprefix final-,$(PARTITIONS))
 	$(STAMP) $(BUILD)/telesto_wau/.stamp/final $(BUILD)/telesto_wau/final.gds "$(FLOW_DONT_USE)" \
-	  $(call flow_results,telesto_wau)/5_route.odb $(SDC_telesto_wau) $(TOP_FINAL_SCRIPTS) $(TOP_GDS) \
+	  $(call flow_results,telesto_wau)/5_4_eco.odb $(SDC_telesto_wau) $(TOP_FINAL_SCRIPTS) $(TOP_GDS) \
 	  -- $(MAKE) --no-print-directory run-final-telesto_wau
 
 run-final-telesto_wau:
-	$(call orfs,telesto_wau) clean_finish
-	$(call orfs,telesto_wau) do-finish
+	$(call finish_from_eco,telesto_wau)
 	$(call orfs,telesto_wau) do-gds
 	# The flow's own final DEF leaves out the routing blockages over the chip's network tracks, so
 	# the final DEF is written again from the database with them.
 	rm -f $(call flow_results,telesto_wau)/6_final.odb.def
 	$(call orfs,telesto_wau) 6_final.odb.def
+	cp $(call flow_results,telesto_wau)/scan_chains.txt $(BUILD)/telesto_wau/
 	cp $(call flow_results,telesto_wau)/6_final.odb.def $(BUILD)/telesto_wau/final.def
 	cp $(call flow_results,telesto_wau)/6_final.v $(BUILD)/telesto_wau/final.v
 	cp $(call flow_results,telesto_wau)/6_final.gds $(BUILD)/telesto_wau/final.gds

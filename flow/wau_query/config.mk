@@ -10,16 +10,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export PLACE_DENSITY = 0.62
 
-# Repair margins above the bank's. On the response lanes' input paths the sign-off extraction gave
-# up to 10 ps less than the global-route estimate, hold at the fast corner and setup at the slow one
-# in turn, and a setup margin of 20 ps left hold repair short of its margin on the same paths.
+# Setup margin above the bank's. With the bank's 10 ps the routed response lanes came out at
+# +1.7 ps, and the ECO's repair of them was undone for too little gain.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
 
-# The scan chains' links (one scan flop's output to the next SI) get a hold margin of their own,
-# which the hooks after the clock tree and after global routing repair (scan_links.tcl). Of the
-# 2,293 hold buffers that one 20 ps margin gave, 1,261 drove an SI pin and 616 another hold buffer.
-# With the links at 6 ps the partition signed off its timing at +12.5 ps setup and +7.2 ps hold
-# (--only timing), with 65 um2 fewer cells.
-export SCAN_LINK_HOLD_MARGIN = 6
-export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../common/global_route_links.tcl
+# Slack beyond the margins after the clock tree goes back for area (clock_tree_post.tcl). In the
+# bank the same step took 7 ps of setup that the ECO then bought back with more cells than it saved.
+export RECOVER_AREA_PERCENT = 100
+
+# The chains are regrouped by clock leaf after the tree (scan_leaf_order.tcl), before hold repair
+export SCAN_LEAF_ORDER = 1
