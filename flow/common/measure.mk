@@ -219,3 +219,29 @@ frame-check:
 	done; \
 	$(PYTHON) scripts/compare_frame.py --level telesto_wau --old-def $(FRAME_REF_TOP) \
 	  --new-def $(BUILD)/telesto_wau/final.def || status=1; exit $$status
+
+# Repair cells by origin, by the paths they serve and by master, and the worst endpoints' slack
+# after global routing against the sign-off's extraction. The correlation reads the level's whole
+# sign-off run under $(SIGNOFF_OUT).
+CENSUS_DEF_wau_query := --def $(BUILD)/wau_query/final.def
+.PHONY: $(foreach level,$(LEVELS),repair-census-$(level) timing-correlation-$(level))
+
+$(foreach level,$(LEVELS),repair-census-$(level)): repair-census-%:
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/repair_census.py --level $* --netlist $(BUILD)/$*/final.v --synth $(BUILD)/$*/synth.v \
+	  $(CENSUS_DEF_$*) $(addprefix --lef ,$(call level_lefs,$*)) --csv $(MEASURE)/census_$*.csv \
+	  | tee $(MEASURE)/census_$*.txt
+
+$(foreach level,$(LEVELS),timing-correlation-$(level)): timing-correlation-%:
+	mkdir -p $(MEASURE)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORRELATION_LEVEL=$* \
+	CORRELATION_GLOBAL_ROUTE_ODB=$(call flow_results,$*)/5_1_grt.odb \
+	CORRELATION_FINAL_ODB=$(call flow_results,$*)/6_final.odb CORRELATION_SDC=$(CONSTRAINTS_DIR)/$*.func.sdc \
+	CORRELATION_SLOW_LIBS="$(call level_libs,$*,slow)" CORRELATION_FAST_LIBS="$(call level_libs,$*,fast)" \
+	CORRELATION_SLOW_SPEF=$(SIGNOFF_OUT)/$*_full/parasitics/SS.spef \
+	CORRELATION_FAST_SPEF=$(SIGNOFF_OUT)/$*_full/parasitics/FF.spef \
+	CORRELATION_SIGNOFF_SLOW=$(SIGNOFF_OUT)/$*_full/timing/func/SS \
+	CORRELATION_SIGNOFF_FAST=$(SIGNOFF_OUT)/$*_full/timing/func/FF CORRELATION_OUT=$(MEASURE)/correlation_$*.txt \
+	$(OPENROAD_EXE) -no_init -threads 4 -exit scripts/timing_correlation.tcl > $(MEASURE)/correlation_$*.log 2>&1 \
+	  || { tail -5 $(MEASURE)/correlation_$*.log; exit 1; }
+	cat $(MEASURE)/correlation_$*.txt
