@@ -8,7 +8,8 @@ no requirement was eased. DR-01 to DR-14 are the findings of that review, as kep
 review record. DR-15 to DR-18 were found later by working cases through the architecture as
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
 from the first layouts, DR-23 to DR-31 from the closure runs, and DR-32 and DR-33 from the
-respin of release 1.4, DR-34 from ECO 2, and DR-35 from its fold into the RTL. The
+respin of release 1.4, DR-34 from ECO 2, DR-35 from its fold into the RTL, DR-36 from the memory
+clock gates of release 1.6 and DR-37 from the area work of release 1.7. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -373,6 +374,21 @@ Verification.
        memory inputs keep 5 ps of hold at both corners, and each gate's test enable comes from
        ``scan_en`` alone.
      - ``make measure-memory-clocks-wau_bank``, ``-wau_query``, scan shift of every chain
+   * - DR-37
+     - The flow repaired timing only on estimates, after the clock tree and after global
+       routing, and covered the gap to the sign-off's extraction with hold margins of 15 to
+       25 ps on every path of a level and minimum delays of -5 and -15 ps in implementation runs.
+       Hold cells then took 97 um² of the bank's 902 um² of cells and 241 um² of the top's
+       2,436, and the query partition missed its utilization band by 4 um² (release 1.6).
+     - medium
+     - A timing ECO on the routed database (``make eco-LEVEL``) repairs setup and hold on
+       extracted parasitics at 12 and 7 ps, with the sign-off's via resistances. It may size,
+       add and remove cells on data paths and route them again; it holds the clock tree
+       dont_touch and stops if a clock cell's name, master, place or orientation or a pin shape
+       changed (FLW-7405, shown to catch a moved and a resized clock buffer). The estimate steps
+       aim hold at 5 ps, and the implementation-only minimum delays are gone.
+     - whole sign-off of every level at release 1.7 (FLW-7406 in each ECO log), ``make
+       eco-frame-bad-wau_bank`` in CI, ``make frame-check`` against release 1.6
 
 Noted items
 ===========

@@ -713,14 +713,15 @@ chains are stitched in their placed netlists, and ``scan_out`` is tied to 0 in t
 
 The shift paths are repaired for hold in the implementation runs, which leave ``scan_en`` free.
 A link of a chain, from one scan flop's output to the next flop's SI pin, is a short local wire,
-on which the sign-off extraction has little room to differ from the flow's estimate. In the query
-partition, whose 5,005 scan flops took most of its hold buffers (1,261 of 2,293 drove an SI pin
-and 616 another hold buffer at release 1.6's first run), the links get a hold margin of their own
-(``SCAN_LINK_HOLD_MARGIN``, 6 ps) in place of the partition's 20 ps. The repair after the clock
-tree and after global routing leaves the links out by a hold-only false path and then repairs
-them alone at that margin; the paths from ``scan_in`` keep the main margin. The exception lives
-only inside those two steps: the constraints that the flow writes after global routing, the
-partition's views and sign-off carry none, and sign-off times every link in both modes.
+and it needs hold buffers only where its two flops hang on different clock leaves, whose skew it
+then sees. The stitch orders each chain by location before the tree exists, and in release 1.6
+nearly every link hold buffer of the query partition sat on such a link (344 of 344 cells). In
+the query partition and at the top the flow therefore regroups each chain once the tree stands
+and before hold is repaired. A chain keeps its flops and its ports, its flops follow each other
+leaf by leaf, the leaves in the order in which the chain first met them and the flops of a leaf in
+their stitched order, and the chain file is written again. This cut the links between leaves
+from 2,422 to 700 in the query partition and from 1,701 to 376 at the top (release 1.7). The
+bank's four chains had 146 such links with 38 hold cells, and its chains stay in stitched order.
 
 Floorplan
 =========
@@ -995,9 +996,9 @@ a rail). A partition is fed over its own M6 supply pins.
 
 Each memory is charged its Liberty power at the workload's activity plus 4 mW for a
 ``fakeram_256x128`` and 2 mW for the ``fakeregfile_128x64``, and the logic its power at the
-activity of the workload run. The unit then draws 149 mW: 30.6 mW in each bank, 19.8 mW in the
-query partition and 6.8 mW in the top's own cells (sign-off power runs of commits 22bf9a0 and
-e162e04).
+activity of the workload run. At release 1.7 the unit draws 103.5 mW: 21.28 mW in each bank,
+13.20 mW in the query partition and 5.2 mW in the top's own cells (the whole sign-off runs of
+``make signoff`` at commit 1339246).
 
 .. list-table::
    :header-rows: 1
@@ -1008,31 +1009,31 @@ e162e04).
      - drop VSS
      - limit
    * - ``wau_bank``
-     - 30.6
-     - 0.43%
-     - 0.67%
+     - 21.3
+     - 0.41%
+     - 0.37%
      - 1%
    * - ``wau_query``
-     - 19.8
-     - 0.36%
-     - 0.36%
+     - 13.2
+     - 0.27%
+     - 0.25%
      - 1%
    * - ``telesto_wau``
-     - 149.0
-     - 0.66% (0.64%)
-     - 0.78% (0.73%)
+     - 103.5
+     - 0.46% (0.44%)
+     - 0.52% (0.49%)
      - 2%
    * - top and worst partition
      -
-     - 1.07%
-     - 1.40%
+     - 0.87%
+     - 0.90%
      - 3%
 
 The figures are the sign-off IR check's, and in parentheses the own analysis of the same layout,
-which charges every instance with the sign-off power report. Both agree exactly on the partitions
-and within 0.05 points on the top. That last difference has not been traced. The last row adds
-the top's worst drop to the worst partition's, which overstates the sum, because the two worst
-points lie in different places.
+which charges every instance with the sign-off power report. Both agree within 0.01 points on the
+partitions and within 0.04 points on the top. That last difference has not been traced. The last
+row adds the top's worst drop to the worst partition's, which overstates the sum, because the two
+worst points lie in different places.
 
 Clock tree
 ==========
@@ -1044,15 +1045,24 @@ delay as its timing views give it, so that the registers of all partitions and t
 stations see the same mean clock arrival. This lets stations s0 and s2 meet hold into the bank
 registers at the fast corner. ``pclk`` has a small tree of its own in the top corner.
 
-The top is repaired once, after its clock tree, with a 25 ps hold margin, and not after global
-routing. Every net between the west half and s2 or the east banks crosses x = 209.8 um in the
-south strip, which holds 398 horizontal tracks, and the repair after global routing split nets
-there with buffers until some 600 crossed it and the route failed. The repair after the tree
-works on placement estimates, and routing took up to 23 ps of hold off the paths from
-``scan_in[0..35]`` to the first flop of each chain, so the flow's constraints give those inputs a
-minimum delay of -15 ps in implementation runs only; sign-off keeps the budget of 0 ps. The top's
-worst hold at the fast corner went from +2.0 ps, on chain 30's first flop, to +12.8 ps, on
-``s_row_tdata[5]``, and chain 30's path is no longer among the clock's five worst (up to +16.1 ps).
+Timing is repaired after the tree on placement estimates, after global routing on the router's
+estimates, and once more after detailed routing on extracted parasitics. That last step, the
+timing ECO (``make eco-LEVEL``), works on the routed database with the sign-off's via
+resistances and the project's constraints, at 12 ps of setup and 7 ps of hold above them. It
+sizes, adds and removes cells on data paths, legalizes and routes them incrementally, and takes
+back a round that loses. The clock tree and the pins stay as they are: the ECO holds every clock
+cell and clock net dont_touch during the repair and stops if any clock cell or pin shape differs
+afterwards. Since the ECO covers what routing takes off, the estimate steps aim hold at only 5 ps
+at every level. The hold repair uses the kit's HB delay cells, which the platform's weak-cell
+rule would bar.
+
+The top is not repaired after global routing. Every net between the west half and s2 or the
+east banks crosses x = 209.8 um in the south strip, which holds 398 horizontal tracks, and the
+repair after global routing split nets there with buffers until some 600 crossed it and the route
+failed. Routing took up to 23 ps of hold off the paths from ``scan_in[0..35]`` to the first flop of
+each chain, which release 1.6 covered with a minimum delay of -15 ps in implementation runs only;
+the ECO now repairs those paths on the routed layout, and the constraints keep the budget of 0 ps
+in every run.
 
 Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
 tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a
@@ -1150,8 +1160,7 @@ Measures considered and not taken:
   partition, and the output buffer's saving is under 0.2 mW.
 * Smaller clock tree leaves, other clock wiring layers and other repair settings. The clock tree
   is 0.4 mW a bank, 2.4 to 2.7 mW in the query partition and 1.7 mW at the top, and the reports
-  show no leaf or layer that costs more than its load asks for. The query partition's repair
-  margins were raised for timing, which costs some 0.4 mW of hold buffers.
+  show no leaf or layer that costs more than its load asks for.
 * Leakage recovery by threshold voltage: leakage is 0.5 mW a bank and 0.2 mW in the query
   partition.
 

@@ -504,3 +504,36 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 62,060
      - bb31c0d
      - release-1.6-links
+   * - 2026-12-25
+     - wau_bank
+     - release 1.7 at 1339246, routed timing ECO, hold on HB cells, SIGNOFF PASS, release run PASS
+     - +21.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,531
+     - 1339246
+     - release-1.7
+   * - 2026-12-25
+     - wau_query
+     - release 1.7 at 1339246, routed timing ECO, chains by clock leaf, 53.3%, SIGNOFF PASS, release run PASS
+     - +18.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,513
+     - 1339246
+     - release-1.7
+   * - 2026-12-25
+     - telesto_wau
+     - release 1.7 at 1339246, routed timing ECO, chains by clock leaf, 103.5 mW, SIGNOFF PASS, release run PASS
+     - +55.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 61,890
+     - 1339246
+     - release-1.7
