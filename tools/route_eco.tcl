@@ -61,7 +61,12 @@ slack_line before
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::env(ECO_ROUTE_ARGS)
 
+# Threshold voltage back by slack, where the level caps its SLVT share
 extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
+if {[info exists ::env(ECO_SLVT_SHARE)]} {
+  source [file join [file dirname [info script]] .. flow common vt_recover.tcl]
+  extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
+}
 slack_line after
 report_design_area
 

@@ -29,6 +29,9 @@ define synth_recipe
 	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth.log || true
 	! grep "OUT-019" $(BUILD)/$(1)/synth.log
+	# gatesyn only warns on a constraint line that it cannot run (SDC-002), such as the stop of a
+	# constraint file that finds no speed grade, so any such line fails synthesis here.
+	! grep "SDC-002" $(BUILD)/$(1)/synth.log
 endef
 
 # Flop masters that synthesis must not use: DFFHQx4 has no scan twin, scan flops come later
