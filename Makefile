@@ -12,7 +12,20 @@ override NUM_CORES := 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD)/signoff
-BUILD := build
+
+# Speed grades. The grade's file sets the period of clk for the constraints, the flow and the
+# design files, and each grade is laid out in a build tree of its own: 1.125 GHz in build, 1.25 GHz
+# in build/1g25. Its sign-off configurations are signoff/LEVEL$(GRADE_SUFFIX).toml.
+GRADES := 1g125 1g25
+GRADE ?= 1g125
+GRADE_TCL := constraints/grades/$(GRADE).tcl
+ifeq ($(wildcard $(GRADE_TCL)),)
+$(error no speed grade $(GRADE): $(GRADE_TCL) is missing)
+endif
+export WAU_GRADE := $(GRADE)
+export WAU_GRADE_TCL := $(CURDIR)/$(GRADE_TCL)
+BUILD := $(if $(filter 1g125,$(GRADE)),build,build/$(GRADE))
+GRADE_SUFFIX := $(if $(filter 1g125,$(GRADE)),,_$(GRADE))
 PARTITIONS := wau_bank wau_query
 STAMP := flow/common/stamp.sh
 
@@ -67,12 +80,14 @@ PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common
 CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl \
   flow/common/scan_common.tcl flow/common/scan_leaf_order.tcl
 ROUTE_SCRIPTS := flow/common/settings.mk
-ECO_SCRIPTS := flow/common/settings.mk flow/common/frame_record.tcl $(ROUTE_ECO_SCRIPT)
+ECO_SCRIPTS := flow/common/settings.mk flow/common/frame_record.tcl flow/common/vt_recover.tcl $(ROUTE_ECO_SCRIPT)
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 
-# Each level's own hook scripts and settings, which every layout stage counts among its inputs
-level_scripts = $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/*.py))
+# Each level's own hook scripts and settings, which every layout stage counts among its inputs, with
+# the settings of this grade alone (flow/LEVEL/grade_GRADE.mk, where the grade has any)
+level_scripts = $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.py flow/$(1)/grade_$(GRADE).mk) \
+  $(filter-out flow/$(1)/grade_%.mk,$(wildcard flow/$(1)/*.mk)))
 
 # Work folders of the stock flow. Its stages run one after the other even under make -j, since a
 # call may name several stages that read each other's results.
@@ -84,6 +99,7 @@ flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) \
+  BUILD_DIR=$(CURDIR)/$(BUILD) \
   SDC_FILE=$(abspath $(SDC_$(1))) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
   NUM_CORES=$(NUM_CORES) \
@@ -100,8 +116,8 @@ ci-flow:
 
 # Synthesis
 synth-%:
-	$(STAMP) $(BUILD)/$*/.stamp/synth $(BUILD)/$*/synth.v "$(call synth_dont_use,$*) $(BLACKBOX_$*)" \
-	  $(RTL_$*) $(SDC_$*) $(SDC_SHARED) tools/synth.tcl tools/tools.mk \
+	$(STAMP) $(BUILD)/$*/.stamp/synth $(BUILD)/$*/synth.v "$(GRADE) $(call synth_dont_use,$*) $(BLACKBOX_$*)" \
+	  $(RTL_$*) $(GRADE_TCL) $(SDC_$*) $(SDC_SHARED) tools/synth.tcl tools/tools.mk \
 	  -- $(MAKE) --no-print-directory run-synth-$*
 
 run-synth-%:
@@ -110,8 +126,8 @@ run-synth-%:
 
 # Floorplan, macros, taps, power grid and the scan swap
 floorplan-%: synth-%
-	$(STAMP) $(BUILD)/$*/.stamp/floorplan $(BUILD)/$*/floorplan.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/synth.v $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(FLOORPLAN_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/floorplan $(BUILD)/$*/floorplan.def "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/$*/synth.v $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(FLOORPLAN_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-floorplan-$*
 
 run-floorplan-%:
@@ -122,8 +138,8 @@ run-floorplan-%:
 
 # Timing-driven global placement, scan stitch, repair, and the placed reports
 place-%: floorplan-%
-	$(STAMP) $(BUILD)/$*/.stamp/place $(BUILD)/$*/placed.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/floorplan.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(PLACE_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/place $(BUILD)/$*/placed.def "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/$*/floorplan.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(PLACE_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-place-$*
 
 run-place-%:
@@ -144,8 +160,8 @@ check-%: place-%
 # Clock tree, then timing repair against it and legalization. The tree starts from the
 # placed database with the scan chains and the repair of the placed step.
 cts-%: place-%
-	$(STAMP) $(BUILD)/$*/.stamp/cts $(call flow_results,$*)/4_cts.odb "$(FLOW_DONT_USE)" \
-	  $(BUILD)/$*/placed.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(CTS_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/cts $(call flow_results,$*)/4_cts.odb "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/$*/placed.def $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(CTS_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-cts-$*
 
 run-cts-%:
@@ -156,8 +172,8 @@ run-cts-%:
 
 # Global route with repair, antenna repair, detailed route and fill cells
 route-%: cts-%
-	$(STAMP) $(BUILD)/$*/.stamp/route $(call flow_results,$*)/5_route.odb "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/4_cts.odb $(call level_scripts,$*) $(ROUTE_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/route $(call flow_results,$*)/5_route.odb "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(call flow_results,$*)/4_cts.odb $(call level_scripts,$*) $(ROUTE_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-route-$*
 
 run-route-%:
@@ -167,8 +183,8 @@ run-route-%:
 # Timing ECO on the routed database: repair on extracted parasitics, incremental routing and
 # fillers again. The final stage starts from its database.
 eco-%: route-%
-	$(STAMP) $(BUILD)/$*/.stamp/eco $(call flow_results,$*)/5_4_eco.odb "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/5_route.odb $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(ECO_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/eco $(call flow_results,$*)/5_4_eco.odb "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(call flow_results,$*)/5_route.odb $(SDC_$*) $(SDC_SHARED) $(call level_scripts,$*) $(ECO_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-eco-$*
 
 run-eco-%:
@@ -194,8 +210,8 @@ endef
 
 # Final database, extraction, GDS, the hand-over files, the views and the run's figures
 final-%: eco-%
-	$(STAMP) $(BUILD)/$*/.stamp/final $(BUILD)/$*/final.gds "$(FLOW_DONT_USE)" \
-	  $(call flow_results,$*)/5_4_eco.odb $(SDC_$*) $(call level_scripts,$*) $(FINAL_SCRIPTS) \
+	$(STAMP) $(BUILD)/$*/.stamp/final $(BUILD)/$*/final.gds "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(call flow_results,$*)/5_4_eco.odb $(SDC_$*) $(call level_scripts,$*) $(FINAL_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-final-$*
 
 run-final-%:
@@ -226,7 +242,7 @@ run-abstract-%:
 
 # Whole sign-off of a routed partition
 signoff-%: final-%
-	$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*_full
+	$(SIGNOFF) run signoff/$*$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/$*_full
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-%: EQUIV_DIR = $(realpath $(BUILD))/$*/equiv
@@ -258,6 +274,7 @@ $(addprefix gate-activity-,$(PARTITIONS) telesto_wau): gate-activity-%:
 # Unit top flow, kept beside the partitions' targets
 -include flow/telesto_wau/top.mk
 include flow/common/measure.mk
+include flow/common/path_classes.mk
 include flow/common/picture.mk
 include tests/formal/formal.mk
 
@@ -267,11 +284,19 @@ LEVELS := $(PARTITIONS) telesto_wau
 include flow/common/handoff.mk
 include flow/common/docs.mk
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade $(addprefix layouts-,$(GRADES))
 
-# Every level from the RTL to GDS, the whole sign-off of each, one after the other, then the
-# project's own checks and measurements
-signoff: $(addprefix final-,$(LEVELS))
+# Both grades: every level of each from the RTL to GDS, side by side, then each grade's sign-off
+signoff: $(addprefix layouts-,$(GRADES))
+	$(MAKE) --no-print-directory GRADE=1g125 signoff-grade
+	$(MAKE) --no-print-directory GRADE=1g25 signoff-grade
+
+$(addprefix layouts-,$(GRADES)): layouts-%:
+	$(MAKE) --no-print-directory GRADE=$* $(addprefix final-,$(LEVELS))
+
+# One grade: the whole sign-off of each level, one after the other, then the project's own checks
+# and measurements
+signoff-grade: $(addprefix final-,$(LEVELS))
 	$(MAKE) --no-print-directory signoff-wau_bank
 	$(MAKE) --no-print-directory signoff-wau_query
 	$(MAKE) --no-print-directory signoff-telesto_wau

@@ -79,6 +79,7 @@
   "flow": {
     "config": "flow/telesto_wau/config.mk",
     "sdc": [
+      "constraints/grades/1g125.tcl",
       "constraints/telesto_wau.func.sdc"
     ]
   },

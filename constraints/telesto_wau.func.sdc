@@ -1,7 +1,13 @@
 # Unit top, functional mode (ps, fF)
 
 # Clocks
-set period 889.0
+# The speed grade's file sets the period. Sign-off reads it ahead of this file, and the flow and
+# the own checks name it in WAU_GRADE_TCL.
+if {![info exists ::wau_clk_period] && [info exists ::env(WAU_GRADE_TCL)]} {
+    source $::env(WAU_GRADE_TCL)
+}
+if {![info exists ::wau_clk_period]} { error "no speed grade: the period of clk is not set" }
+set period $::wau_clk_period
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]

@@ -1,7 +1,13 @@
 # Bank partition, functional mode (ps, fF)
 
 # Clock
-set period 889.0
+# The speed grade's file sets the period. Sign-off reads it ahead of this file, and the flow and
+# the own checks name it in WAU_GRADE_TCL.
+if {![info exists ::wau_clk_period] && [info exists ::env(WAU_GRADE_TCL)]} {
+    source $::env(WAU_GRADE_TCL)
+}
+if {![info exists ::wau_clk_period]} { error "no speed grade: the period of clk is not set" }
+set period $::wau_clk_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -47,7 +53,9 @@ set own_inputs [list [get_ports {rst_n cfg_op[*] wr_addr[*] wr_data[*]}] \
 set own_outputs [list [port_bits ag_valid 0 0] [port_bits ag_data 0 63] \
     [port_bits rs_valid 0 0] [port_bits rs_data 0 63]]
 set_input_delay {*}$outside -max [expr {0.75 * $period}] $own_inputs
-set_input_delay {*}$outside -min 0 $own_inputs
+# Own inputs come from registers across the top, so the grade may give them a least delay above 0,
+# which the hold repair at their registers then need not cover.
+set_input_delay {*}$outside -min $::wau_bank_input_min $own_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] $own_outputs
 set_output_delay {*}$outside -min 0 $own_outputs
 

@@ -1,5 +1,13 @@
 # Bank partition, scan shift mode (ps, fF)
 
+# The speed grade's file sets the least delays of the ports that come from registers across the
+# top. Sign-off reads it ahead of this file, and the flow and the own checks name it in
+# WAU_GRADE_TCL.
+if {![info exists ::wau_clk_period] && [info exists ::env(WAU_GRADE_TCL)]} {
+    source $::env(WAU_GRADE_TCL)
+}
+if {![info exists ::wau_clk_period]} { error "no speed grade: the least input delays are not set" }
+
 # Clock
 set period 10000.0
 create_clock -name clk -period $period [get_ports clk]
@@ -35,13 +43,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ports
-# The tester drives and samples every port 30% of the shift cycle away from the clock edge.
+# The tester drives and samples every port 30% of the shift cycle away from the clock edge. The
+# inputs that come from registers across the top take the grade's least delay, as in the
+# functional mode.
 set inputs [list [get_ports {rst_n cfg_op[*] wr_addr[*] wr_data[*] scan_in[*]}] \
     [port_bits wr_valid 0 0] [port_bits rq_valid 0 0] [port_bits rq_addr 0 8] [port_bits rq_mask 0 3]]
 set outputs [list [get_ports {scan_out[*]}] [port_bits ag_valid 0 0] [port_bits ag_data 0 63] \
     [port_bits rs_valid 0 0] [port_bits rs_data 0 63]]
 set_input_delay {*}$outside -max [expr {0.3 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $::wau_bank_input_min [list [get_ports {rst_n cfg_op[*] wr_addr[*] wr_data[*]}] \
+    [port_bits wr_valid 0 0] [port_bits rq_valid 0 0] [port_bits rq_addr 0 8] [port_bits rq_mask 0 3]]
 set_output_delay {*}$outside -max [expr {0.3 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -1,7 +1,13 @@
 # Query partition, functional mode (ps, fF)
 
 # Clock
-set period 889.0
+# The speed grade's file sets the period. Sign-off reads it ahead of this file, and the flow and
+# the own checks name it in WAU_GRADE_TCL.
+if {![info exists ::wau_clk_period] && [info exists ::env(WAU_GRADE_TCL)]} {
+    source $::env(WAU_GRADE_TCL)
+}
+if {![info exists ::wau_clk_period]} { error "no speed grade: the period of clk is not set" }
+set period $::wau_clk_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -39,14 +45,15 @@ set outside [at_mean_arrival clk]
 set west_inputs [get_ports {s_frame_tdata[*] s_frame_tvalid s_frame_tlast m_result_tready}]
 set west_outputs [get_ports {s_frame_tready m_result_tdata[*] m_result_tvalid m_result_tlast}]
 set_input_delay {*}$outside -max 400 $west_inputs
-set_input_delay {*}$outside -min -30 $west_inputs
+set_input_delay {*}$outside -min $::wau_query_west_min $west_inputs
 set_output_delay {*}$outside -max 450 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
-# The partition keeps the top's west legs short. Its inputs may arrive 30 ps before the mean clock
-# arrival, so that the hold delay these ports need at the fast corner is put inside the partition,
-# on paths that still meet the 400 ps budget with it, rather than as a hold buffer on the top's leg
-# (27.6 ps at the slow corner, more than half the leg's budget). Its outputs reach the pin with at most 30 ps of
+# The partition keeps the top's west legs short. At 1.125 GHz its inputs may arrive 30 ps before the
+# mean clock arrival, so that the hold delay these ports need at the fast corner is put inside the
+# partition, on paths that still meet the 400 ps budget with it, rather than as a hold buffer on the
+# top's leg (27.6 ps at the slow corner, more than half the leg's budget). At 1.25 GHz those paths
+# have no room for it, and the grade's file sets the least delay to 0. Its outputs reach the pin with at most 30 ps of
 # slew, so that an output driver far inside the partition no longer hands the top a slow edge (79 ps
 # at m_result_tlast) that doubles the delay of the top's port buffer.
 set_max_transition 30 $west_outputs
@@ -58,7 +65,9 @@ set east_inputs [get_ports {rs_valid[*] rs_data[*] ctl_build_done ctl_rows[*] ct
 set east_outputs [get_ports {rq_valid[*] rq_addr[*] rq_mask[*] ctl_phase_end ctl_range_error \
     ctl_tlast_error ctl_round_trip[*]}]
 set_input_delay {*}$outside -max [expr {0.75 * $period}] $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+# East inputs come from registers across the top, so the grade may give them a least delay above
+# 0, which the hold repair at their registers then need not cover.
+set_input_delay {*}$outside -min $::wau_query_east_min $east_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 

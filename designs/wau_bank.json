@@ -48,6 +48,7 @@
   "flow": {
     "config": "flow/wau_bank/config.mk",
     "sdc": [
+      "constraints/grades/1g125.tcl",
       "constraints/wau_bank.func.sdc"
     ]
   },

@@ -73,6 +73,7 @@
   "flow": {
     "config": "flow/wau_query/config.mk",
     "sdc": [
+      "constraints/grades/1g125.tcl",
       "constraints/wau_query.func.sdc"
     ]
   },

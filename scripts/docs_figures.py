@@ -195,15 +195,27 @@ def read_report(path, figures):
 
 
 def read_config(path):
+    """A configuration with the files that it includes: the shared parts are merged into it, and
+    the limits file is returned on its own."""
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
+    includes = config.get("include", [])
     ports = list(config.get("timing", {}).get("port", []))
     limits = {}
-    if "include" in config:
-        with open(config["include"], "rb") as handle:
+    for include in [includes] if isinstance(includes, str) else includes:
+        with open(include, "rb") as handle:
             included = tomllib.load(handle)
         ports += included.get("timing", {}).get("port", [])
-        limits = included
+        if include.endswith(".limits.toml"):
+            limits = included
+            continue
+        for key, value in included.items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            elif isinstance(value, dict):
+                config[key] = {**value, **config.get(key, {})}
+            else:
+                config.setdefault(key, value)
     return config, limits, ports
 
 
@@ -567,7 +579,7 @@ def budget_tables(args, provenance, figures, legs):
                  f"{', '.join(f'{load:g}' for load in loads if load is not None)} fF.\n")
         write(out, f"budgets_{level}.rst", body, source_line(
             provenance, f"constraints read by the timer (``scripts/port_budgets.tcl``), "
-                        f"``signoff/{level}.toml``", flat_text, provenance.layout_text()))
+                        f"``{args.config[level]}``", flat_text, provenance.layout_text()))
 
         if level != "wau_bank":
             continue
@@ -990,12 +1002,13 @@ def main():
     parser.add_argument("--scan-instance", action="append", default=[], metavar="INSTANCE:LEVEL:FIRST")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--handoff", default="build/handoff", help="folder of the hand-off views")
+    parser.add_argument("--config-suffix", default="", help="suffix of the speed grade's sign-off configurations")
     parser.add_argument("--out", required=True)
     parser.add_argument("--write-manifest", metavar="FILE", help="only record the hashes of the layout inputs")
     parser.add_argument("--manifest", metavar="FILE", help="hashes recorded before the timing runs")
     args = parser.parse_args()
     args.spef = dict(entry.split("=", 1) for entry in args.spef)
-    args.config = {level: f"signoff/{level}.toml" for level in LEVELS}
+    args.config = {level: f"signoff/{level}{args.config_suffix}.toml" for level in LEVELS}
     args.scan_instances = [tuple(entry.split(":")) for entry in args.scan_instance]
     args.scan_instances = [(instance, level, int(first)) for instance, level, first in args.scan_instances]
     if set(args.spef) != set(LEVELS):

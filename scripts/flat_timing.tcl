@@ -5,11 +5,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {CORNER MODE SDC LIBS NETLISTS} {
+foreach name {GRADE CORNER MODE SDC LIBS NETLISTS} {
   if {![info exists ::env(FLAT_$name)] || $::env(FLAT_$name) eq ""} {
     fail "FLAT_$name is not set"
   }
 }
+set grade $::env(FLAT_GRADE)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set partitions {u_bank0 wau_bank u_bank1 wau_bank u_bank2 wau_bank u_bank3 wau_bank u_query wau_query}
@@ -86,10 +87,10 @@ if {$mode eq "shift"} {
 }
 
 # Slack
-puts "flat timing $mode $corner"
+puts "flat timing $grade $mode $corner"
 set failed 0
 if {$unconstrained > 0} {
-  puts "FAIL flat timing $mode $corner endpoints: $unconstrained endpoints are not timed"
+  puts "FAIL flat timing $grade $mode $corner endpoints: $unconstrained endpoints are not timed"
   puts $unconstrained_report
   incr failed
 }
@@ -100,7 +101,7 @@ foreach {check side} {setup max hold min} {
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts [format "%s flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check $worst $total]
+  puts [format "%s flat timing %s %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $grade $mode $corner $check $worst $total]
 }
 
 # Worst paths of the whole unit, so that a miss anywhere is traced in the log

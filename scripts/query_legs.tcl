@@ -8,11 +8,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {DEF SDC LIBS LEFS} {
+foreach name {GRADE DEF SDC LIBS LEFS} {
   if {![info exists ::env(LEGS_$name)] || $::env(LEGS_$name) eq ""} {
     fail "LEGS_$name is not set"
   }
 }
+set grade $::env(LEGS_GRADE)
 set spef [expr {[info exists ::env(LEGS_SPEF)] ? $::env(LEGS_SPEF) : ""}]
 set budget_in [expr {[info exists ::env(LEGS_BUDGET_IN)] ? $::env(LEGS_BUDGET_IN) : 40.0}]
 set budget_out [expr {[info exists ::env(LEGS_BUDGET_OUT)] ? $::env(LEGS_BUDGET_OUT) : 50.0}]
@@ -109,6 +110,6 @@ foreach {label worst budget} [list in $worst_in $budget_in out $worst_out $budge
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts [format "%s query legs %s: worst %.1f ps at %s, budget %.1f ps" $verdict $label $leg $port $budget]
+  puts [format "%s query legs %s %s: worst %.1f ps at %s, budget %.1f ps" $verdict $grade $label $leg $port $budget]
 }
 exit [expr {$failed ? 1 : 0}]

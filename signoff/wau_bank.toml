@@ -1,5 +1,5 @@
-# Bank partition, hardened once and placed four times
-include = "signoff/wau_bank.limits.toml"
+# Bank partition, hardened once and placed four times, speed grade 1.125 GHz
+include = ["signoff/wau_bank.shared.toml", "signoff/wau_bank.limits.toml"]
 design = "designs/wau_bank.json"
 
 [files]
@@ -9,15 +9,11 @@ gds = "build/wau_bank/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wau_bank.func.sdc"]
+sdc = ["constraints/grades/1g125.tcl", "constraints/wau_bank.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wau_bank.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+sdc = ["constraints/grades/1g125.tcl", "constraints/wau_bank.shift.sdc"]
 
 # Port budgets, for the worst of the four positions. Own inputs reach their register within 25% of
 # the cycle and own outputs reach the pin within 25%, so the top keeps 75% on each side. Feedthroughs
@@ -59,11 +55,3 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
-
-# Scan is stitched after the floorplan. Functional mode holds scan_en low; the shift mode is the
-# project's own to test.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the floorplan, and scan_out is tied low in the RTL until then"

@@ -1,5 +1,5 @@
-# Query partition
-include = "signoff/wau_query.limits.toml"
+# Query partition, speed grade 1.125 GHz
+include = ["signoff/wau_query.shared.toml", "signoff/wau_query.limits.toml"]
 design = "designs/wau_query.json"
 
 [files]
@@ -9,15 +9,11 @@ gds = "build/wau_query/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wau_query.func.sdc"]
+sdc = ["constraints/grades/1g125.tcl", "constraints/wau_query.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wau_query.shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+sdc = ["constraints/grades/1g125.tcl", "constraints/wau_query.shift.sdc"]
 
 # Port budgets. The east side and the resets are registered at the pins, so the top keeps 75% of
 # the cycle on each side. The west ports take the unit's own budgets (360 ps in, 400 ps out) plus
@@ -66,19 +62,3 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
-
-# Scan is stitched after the floorplan. Functional mode holds scan_en low, and the shift mode is
-# the project's own to test.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the floorplan, and scan_out is tied low in the RTL until then"
-
-# The frame word carries the first row in bits 11:0 and the last row in bits 27:16, and the
-# interface specification leaves the other bits unused.
-[[allow]]
-what = "unread_input"
-names = ["s_frame_tdata[12]", "s_frame_tdata[13]", "s_frame_tdata[14]", "s_frame_tdata[15]",
-         "s_frame_tdata[28]", "s_frame_tdata[29]", "s_frame_tdata[30]", "s_frame_tdata[31]"]
-reason = "frame word bits outside first (11:0) and last (27:16) are ignored by the interface"

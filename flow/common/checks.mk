@@ -147,3 +147,29 @@ strobe-check-bad:
 	grep -q '^FAIL strobes $(STROBE_DIR)/synth.v: $(STROBE_INSTANCE).$(STROBE_BAD) missing$$' $(STROBE_DIR)/bad.txt
 	[ $$(grep -c '^FAIL' $(STROBE_DIR)/bad.txt) = 1 ]
 	echo "strobe-check-bad: renamed strobe $(STROBE_BAD) caught"
+
+# Speed grades: the design files against the grades' files, the check on a grade file with a wrong
+# period, and the constraints' stop when no grade is read
+.PHONY: grade-designs grade-designs-bad grade-sdc-bad
+grade-designs:
+	$(PYTHON) scripts/grade_designs.py --check
+
+grade-designs-bad:
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/grade_designs.py --check --grades tests/cases/grades_bad > $(BUILD)/grades_bad.txt
+	cat $(BUILD)/grades_bad.txt
+	grep -q "^FAIL design files: designs/wau_bank_1g25.json differs from grade 1g25" $(BUILD)/grades_bad.txt
+	echo "grade-designs-bad: a wrong period caught"
+
+grade-sdc-bad:
+	for level in $(LEVELS); do \
+	  ! echo "source constraints/$$level.func.sdc" | env -u WAU_GRADE_TCL tclsh > $(BUILD)/grade_sdc_$$level.txt 2>&1; \
+	  grep -q "no speed grade: the period of clk is not set" $(BUILD)/grade_sdc_$$level.txt || \
+	    { cat $(BUILD)/grade_sdc_$$level.txt; exit 1; }; \
+	done
+	for level in $(PARTITIONS); do \
+	  ! echo "source constraints/$$level.shift.sdc" | env -u WAU_GRADE_TCL tclsh > $(BUILD)/grade_sdc_$$level.txt 2>&1; \
+	  grep -q "no speed grade: the least input delays are not set" $(BUILD)/grade_sdc_$$level.txt || \
+	    { cat $(BUILD)/grade_sdc_$$level.txt; exit 1; }; \
+	done
+	echo "grade-sdc-bad: every functional constraint file and the partitions' shift files stop without a speed grade"

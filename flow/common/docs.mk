@@ -1,7 +1,8 @@
 # Generated tables of the bus plan, the partition budgets and the integration notes (doc/generated)
 
 DOCS_MEASURE ?= $(BUILD)/docs_figures
-DOCS_GENERATED := doc/generated
+# The 1.125 GHz grade's tables stand in doc/generated, the other grade's in a folder of its own
+DOCS_GENERATED := doc/generated$(if $(GRADE_SUFFIX),/$(GRADE))
 DOCS_CORNERS := slow fast
 DOCS_MODES := func shift
 
@@ -21,7 +22,8 @@ docs_figures = $(PYTHON) scripts/docs_figures.py --build $(BUILD) --signoff $(BU
   --legs $(foreach corner,$(DOCS_CORNERS),$(foreach mode,$(DOCS_MODES),$(DOCS_MEASURE)/legs_$(mode)_$(corner).log)) \
   $(foreach level,$(LEVELS),--spef $(level)=$(SPEF_$(level)) \
     --flow-netlist $(level)=$(call flow_results,$(level))/6_final.v) \
-  $(addprefix --scan-instance ,$(SCAN_INSTANCES)) --handoff $(or $(HANDOFF),$(BUILD)/handoff) --out $(DOCS_GENERATED)
+  $(addprefix --scan-instance ,$(SCAN_INSTANCES)) --handoff $(or $(HANDOFF),$(BUILD)/handoff) \
+  --config-suffix "$(GRADE_SUFFIX)" --out $(DOCS_GENERATED)
 
 .PHONY: docs-figures
 docs-figures:

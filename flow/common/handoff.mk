@@ -26,7 +26,7 @@ HANDOFF_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
   $(addprefix $(call flow_results,$(level))/6_final.,odb sdc spef) \
   $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(level).$(mode).sdc)) $(HANDOFF_PARTITION_VIEWS) \
-  $(wildcard flow/common/*geometry.tcl) signoff/telesto_wau.toml
+  $(wildcard flow/common/*geometry.tcl) signoff/telesto_wau.shared.toml $(GRADE_TCL)
 
 # $(1) log, the rest the command; the log's end is shown when the session fails
 handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "handoff: failed, see $(1)"; exit 1; }
@@ -85,7 +85,7 @@ handoff-views:
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(level)))
 	$(foreach level,$(PARTITIONS),$(call handoff_partition_views,$(level)))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_unit_liberty,$(corner)))
-	$(PYTHON) scripts/measure_ir_total.py --write-sources signoff/telesto_wau.toml $(HANDOFF_WORK)/feed_points.txt
+	$(PYTHON) scripts/measure_ir_total.py --write-sources signoff/telesto_wau.shared.toml $(HANDOFF_WORK)/feed_points.txt
 	$(call handoff_run,$(HANDOFF_WORK)/telesto_wau_lef.log,GEOMETRY_TCL=flow/common/unit_geometry.tcl \
 	  HANDOFF_LEVEL=telesto_wau HANDOFF_ODB=$(call handoff_odb,telesto_wau) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  HANDOFF_SOURCES=$(HANDOFF_WORK)/feed_points.txt HANDOFF_OUT=$(HANDOFF)/telesto_wau/telesto_wau.lef \
@@ -125,7 +125,7 @@ handoff-check:
 	$(handoff_check_all)
 
 # The unit's LEF: outline, west-edge pins, open network tracks and the supply pins at the feed points
-handoff_check_lef = $(PYTHON) scripts/check_handoff_lef.py --lef $(1) --tech-lef $(TECH_LEF) --config signoff/telesto_wau.toml
+handoff_check_lef = $(PYTHON) scripts/check_handoff_lef.py --lef $(1) --tech-lef $(TECH_LEF) --config signoff/telesto_wau.shared.toml
 
 # The comparison must fail on a written SDC with one line removed: the setup uncertainty, which
 # moves the worst setup slack, and the setup output delay of one port, which leaves its endpoint

@@ -33,13 +33,15 @@ measure: $(foreach level,$(PARTITIONS),measure-utilization-$(level) measure-memo
   $(foreach level,$(LEVELS),measure-slvt-$(level) measure-spares-$(level)) measure-spares-draw \
   measure-channels measure-tracks measure-ir measure-query-legs
 
-# A measure whose miss stands in signoff/pending under the given row name: the target fails if the
-# measure fails without that row, and if it passes with the row still listed
+# A measure whose miss stands in signoff/pending under the given row name, which ends in the speed
+# grade: the target fails if the measure fails without that row, and if it passes with the row
+# still listed. A row of the other grade is never read.
 define listed_measure
 	@if $(2); then \
 	  if grep -q '^$(1)[[:space:]]' signoff/pending; then \
 	    echo "$(1): the measure passes, so its row in signoff/pending must go"; exit 1; \
 	  fi; \
+	  echo "$(1): PASS"; \
 	elif grep -q '^$(1)[[:space:]]' signoff/pending; then \
 	  echo "$(1): FAIL, a listed miss (signoff/pending)"; \
 	else \
@@ -49,7 +51,7 @@ endef
 
 # Utilization and SLVT share
 $(foreach level,$(PARTITIONS),measure-utilization-$(level)): measure-utilization-%:
-	$(call listed_measure,utilization-$*,$(PYTHON) scripts/measure_utilization.py --level $* \
+	$(call listed_measure,utilization-$*-$(GRADE),$(PYTHON) scripts/measure_utilization.py --level $* \
 	  --def $(call level_def,$*) $(addprefix --lef ,$(CELL_LEFS) $(call macro_lefs,$*)))
 
 $(foreach level,$(LEVELS),measure-slvt-$(level)): measure-slvt-%:
@@ -70,7 +72,7 @@ measure-spares-draw:
 	  $(call spare_lefs,telesto_wau) --draw-near u_apb $(addprefix --draw ,$(SPARES_DRAW))
 
 # The top's legs of the query partition's stream ports, against the partition's west budgets
-query_legs = LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
+query_legs = LEGS_GRADE=$(GRADE) LEGS_DEF=$(call level_def,telesto_wau) LEGS_SDC=$(CONSTRAINTS_DIR)/telesto_wau.func.sdc \
   LEGS_LEFS="$(call level_lefs,telesto_wau)" LEGS_LIBS="$(call level_libs,telesto_wau,slow)" \
   LEGS_SPEF=$(if $(wildcard $(BUILD)/telesto_wau/final.def),$(wildcard $(SPEF_telesto_wau))) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -90,7 +92,7 @@ measure-tracks:
 # IR drop of each level and of both levels together, at the power of each level's whole sign-off
 # run. The partitions come first, because the top draws their power through its own grid.
 measure_ir = MEASURE_LEVEL=$(1) MEASURE_DEF=$(call level_def,$(1)) MEASURE_LEFS="$(call level_lefs,$(1))" \
-  MEASURE_LIMITS=signoff/$(1).limits.toml MEASURE_POWER=$(SIGNOFF_OUT)/$(1)_full/power/instances.tsv \
+  MEASURE_LIMITS=signoff/$(1)$(GRADE_SUFFIX).limits.toml MEASURE_POWER=$(SIGNOFF_OUT)/$(1)_full/power/instances.tsv \
   PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_OUT=$(or $(2),$(MEASURE)/ir_$(1).txt)
 
 $(foreach level,$(PARTITIONS),measure-ir-$(level)): measure-ir-%:
@@ -100,7 +102,7 @@ $(foreach level,$(PARTITIONS),measure-ir-$(level)): measure-ir-%:
 	grep -E '^(PASS|FAIL|ir drop)' $(MEASURE)/ir_$*.log
 
 measure-ir-telesto_wau: $(foreach level,$(PARTITIONS),measure-ir-$(level))
-	$(PYTHON) scripts/measure_ir_total.py --write-sources signoff/telesto_wau.toml $(MEASURE)/top_sources.txt
+	$(PYTHON) scripts/measure_ir_total.py --write-sources signoff/telesto_wau.shared.toml $(MEASURE)/top_sources.txt
 	$(call measure_ir,telesto_wau) MEASURE_SOURCES=$(MEASURE)/top_sources.txt \
 	  MEASURE_BLOCK_RESULTS="$(foreach level,$(PARTITIONS),$(MEASURE)/ir_$(level).txt)" \
 	  MEASURE_LAYER_RC=flow/telesto_wau/layer_rc.tcl \
@@ -111,7 +113,7 @@ measure-ir-telesto_wau: $(foreach level,$(PARTITIONS),measure-ir-$(level))
 measure-ir: measure-ir-telesto_wau
 	$(PYTHON) scripts/measure_ir_total.py --top $(MEASURE)/ir_telesto_wau.txt \
 	  $(foreach level,$(PARTITIONS),--partition $(MEASURE)/ir_$(level).txt) \
-	  --top-limits signoff/telesto_wau.limits.toml --partition-limits signoff/wau_bank.limits.toml
+	  --top-limits signoff/telesto_wau$(GRADE_SUFFIX).limits.toml --partition-limits signoff/wau_bank$(GRADE_SUFFIX).limits.toml
 
 # Every measurement must fail on its bad input.
 BAD_BANK := tests/cases/measure_bank_bad.def
@@ -135,7 +137,7 @@ measure-bad:
 	  MEASURE_SOURCES=tests/cases/measure_ir_one_source.txt $(OPENROAD_MEASURE) scripts/measure_ir_drop.tcl, \
 	  "FAIL ir drop wau_bank VDD" "FAIL ir drop wau_bank VSS")
 	$(call expect_fail,$(query_legs) LEGS_BUDGET_IN=10 LEGS_BUDGET_OUT=10 $(OPENROAD_MEASURE) scripts/query_legs.tcl, \
-	  "FAIL query legs in" "FAIL query legs out")
+	  "FAIL query legs $(GRADE) in" "FAIL query legs $(GRADE) out")
 	$(PYTHON) scripts/measure_spares.py --level wau_bank --def $(call level_def,wau_bank) $(call spare_lefs,wau_bank)
 	for fault in cluster input output; do \
 	  $(PYTHON) scripts/spares_bad_def.py --def $(call level_def,wau_bank) $(call spare_lefs,wau_bank) \
@@ -178,7 +180,7 @@ FLAT_CORNERS := slow fast
 FLAT_NETLIST_STAGE ?= final
 FLAT_NETLISTS = $(foreach level,telesto_wau $(PARTITIONS),$(BUILD)/$(level)/$(FLAT_NETLIST_STAGE).v)
 
-flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CONSTRAINTS_DIR)/telesto_wau.$(2).sdc \
+flat_run = FLAT_GRADE=$(GRADE) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CONSTRAINTS_DIR)/telesto_wau.$(2).sdc \
   FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TRIAL=$(FLAT_TRIAL) \
   FLAT_LIBS="$(call cell_libs,$(CORNER_TAG_$(1))) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib" \
   FLAT_SPEF_telesto_wau=$(SPEF_telesto_wau) FLAT_SPEF_wau_bank=$(SPEF_wau_bank) FLAT_SPEF_wau_query=$(SPEF_wau_query) \
@@ -192,10 +194,10 @@ flat-timing:
 	  grep -qE '^(PASS|FAIL) flat timing' $(MEASURE)/flat_$(mode)_$(corner).log || \
 	    { tail -3 $(MEASURE)/flat_$(mode)_$(corner).log; status=1; broken=1; };)) \
 	misses=$$(grep -h '^FAIL flat timing' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(MEASURE)/flat_$(mode)_$(corner).log)) | cut -d: -f1 | sort -u | tr '\n' ';' || true); \
-	if grep -q '^flat-timing-hold[[:space:]]' signoff/pending; then \
-	  if [ $$status = 0 ]; then echo "flat-timing-hold: flat timing passes, so its row in signoff/pending must go"; exit 1; fi; \
-	  others=$$(echo "$$misses" | tr ';' '\n' | grep -v -e '^$$' -e '^FAIL flat timing func fast hold$$' -e '^FAIL flat timing shift fast hold$$' || true); \
-	  if [ $$broken = 0 ] && [ -z "$$others" ]; then echo "flat-timing-hold: FAIL, a listed miss (signoff/pending)"; exit 0; fi; \
+	if grep -q '^flat-timing-hold-$(GRADE)[[:space:]]' signoff/pending; then \
+	  if [ $$status = 0 ]; then echo "flat-timing-hold-$(GRADE): flat timing passes, so its row in signoff/pending must go"; exit 1; fi; \
+	  others=$$(echo "$$misses" | tr ';' '\n' | grep -v -e '^$$' -e '^FAIL flat timing $(GRADE) func fast hold$$' -e '^FAIL flat timing $(GRADE) shift fast hold$$' || true); \
+	  if [ $$broken = 0 ] && [ -z "$$others" ]; then echo "flat-timing-hold-$(GRADE): FAIL, a listed miss (signoff/pending)"; exit 0; fi; \
 	fi; exit $$status
 
 # Outline, pins, pin order and abstracts of every level, and the top's partition places and rows,

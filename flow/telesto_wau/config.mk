@@ -2,7 +2,10 @@
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
-BUILD_DIR ?= $(REPO_DIR)/build
+# The grade's build tree, which holds the partitions' views
+ifeq ($(BUILD_DIR),)
+$(error BUILD_DIR names no build tree)
+endif
 
 export DESIGN_NAME = telesto_wau
 export DESIGN_NICKNAME = telesto_wau
@@ -97,3 +100,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 # so their cells stay empty.
 export ADDITIONAL_GDS = $(BUILD_DIR)/wau_bank/final.gds $(BUILD_DIR)/wau_query/final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# Settings of the speed grade, where it has its own
+ifeq ($(WAU_GRADE),)
+$(error WAU_GRADE names no speed grade)
+endif
+ifneq ($(wildcard $(dir $(DESIGN_CONFIG))grade_$(WAU_GRADE).mk),)
+include $(dir $(DESIGN_CONFIG))grade_$(WAU_GRADE).mk
+endif

@@ -2,7 +2,7 @@
 
 TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk flow/common/scan_leaf_order.tcl \
   $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
-TOP_SCRIPTS := flow/telesto_wau/config.mk flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
+TOP_SCRIPTS := flow/telesto_wau/config.mk $(wildcard flow/telesto_wau/grade_$(GRADE).mk) flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
   flow/common/spares.tcl \
   $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
@@ -13,13 +13,13 @@ TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).l
 # tree repair timing against the views, so their stages redo when a view changes, even where the
 # floorplan comes out the same.
 floorplan-telesto_wau: synth-telesto_wau $(addprefix abstract-,$(PARTITIONS))
-	$(STAMP) $(BUILD)/telesto_wau/.stamp/floorplan $(BUILD)/telesto_wau/floorplan.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/telesto_wau/synth.v $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/floorplan $(BUILD)/telesto_wau/floorplan.def "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/telesto_wau/synth.v $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-floorplan-telesto_wau
 
 place-telesto_wau: floorplan-telesto_wau
-	$(STAMP) $(BUILD)/telesto_wau/.stamp/place $(BUILD)/telesto_wau/placed.def "$(FLOW_DONT_USE)" \
-	  $(BUILD)/telesto_wau/floorplan.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/place $(BUILD)/telesto_wau/placed.def "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/telesto_wau/floorplan.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-place-telesto_wau
 
 run-place-telesto_wau:
@@ -33,19 +33,19 @@ run-place-telesto_wau:
 # Clock tree with the top's own hooks, then repair against it. The placed DEF does not carry what
 # the placement scripts set on nets (dont_touch), so those scripts count as the tree's inputs too.
 cts-telesto_wau: place-telesto_wau
-	$(STAMP) $(BUILD)/telesto_wau/.stamp/cts $(call flow_results,telesto_wau)/4_cts.odb "$(FLOW_DONT_USE)" \
-	  $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) $(TOP_CTS_SCRIPTS) \
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/cts $(call flow_results,telesto_wau)/4_cts.odb "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(BUILD)/telesto_wau/placed.def $(SDC_telesto_wau) $(SDC_SHARED) $(TOP_VIEWS) $(TOP_SCRIPTS) $(TOP_CTS_SCRIPTS) \
 	  -- $(MAKE) --no-print-directory run-cts-telesto_wau
 
 # Routing takes the partitions' pattern rule, since the top adds no hook there. The final step
 # merges the partitions' layouts into the GDS and writes no views.
-TOP_FINAL_SCRIPTS := flow/telesto_wau/config.mk flow/telesto_wau/layer_rc.tcl flow/common/final_report.tcl \
+TOP_FINAL_SCRIPTS := flow/telesto_wau/config.mk $(wildcard flow/telesto_wau/grade_$(GRADE).mk) flow/telesto_wau/layer_rc.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
 TOP_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
 final-telesto_wau: eco-telesto_wau $(addprefix final-,$(PARTITIONS))
-	$(STAMP) $(BUILD)/telesto_wau/.stamp/final $(BUILD)/telesto_wau/final.gds "$(FLOW_DONT_USE)" \
-	  $(call flow_results,telesto_wau)/5_4_eco.odb $(SDC_telesto_wau) $(TOP_FINAL_SCRIPTS) $(TOP_GDS) \
+	$(STAMP) $(BUILD)/telesto_wau/.stamp/final $(BUILD)/telesto_wau/final.gds "$(GRADE) $(FLOW_DONT_USE)" \
+	  $(GRADE_TCL) $(call flow_results,telesto_wau)/5_4_eco.odb $(SDC_telesto_wau) $(TOP_FINAL_SCRIPTS) $(TOP_GDS) \
 	  -- $(MAKE) --no-print-directory run-final-telesto_wau
 
 run-final-telesto_wau:
@@ -69,7 +69,7 @@ run-final-telesto_wau:
 # Whole sign-off of the top. Its levels check reads the partitions' own whole runs, so those
 # must have run on the same layouts first. Only one whole sign-off may run on the machine at a time.
 signoff-telesto_wau: final-telesto_wau
-	$(SIGNOFF) run signoff/telesto_wau.toml --out $(SIGNOFF_OUT)/telesto_wau_full
+	$(SIGNOFF) run signoff/telesto_wau$(GRADE_SUFFIX).toml --out $(SIGNOFF_OUT)/telesto_wau_full
 
 # Floorplan and scan checks of a placed level
 check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
@@ -78,8 +78,8 @@ check-floorplan-wau_bank check-floorplan-wau_query: check-floorplan-%: place-%
 check-floorplan-telesto_wau: place-telesto_wau
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --level telesto_wau --def $(BUILD)/telesto_wau/placed.def \
 	  $(foreach level,$(PARTITIONS),--lef $(BUILD)/$(level)/abstract/$(level).lef)
-	$(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config signoff/telesto_wau.toml
-	sed '0,/"M9", [0-9.]*/s//"M9", 999.0/' signoff/telesto_wau.toml > $(BUILD)/feed_points_bad.toml
+	$(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def --config signoff/telesto_wau.shared.toml
+	sed '0,/"M9", [0-9.]*/s//"M9", 999.0/' signoff/telesto_wau.shared.toml > $(BUILD)/feed_points_bad.toml
 	! $(PYTHON) scripts/feed_points.py --check --def $(BUILD)/telesto_wau/floorplan.def \
 	  --config $(BUILD)/feed_points_bad.toml > $(BUILD)/feed_points_bad.txt
 	grep -q "^FAIL feed points: .* not as in" $(BUILD)/feed_points_bad.txt

@@ -20,3 +20,11 @@ export RECOVER_AREA_PERCENT = 100
 
 # The chains are regrouped by clock leaf after the tree (scan_leaf_order.tcl), before hold repair
 export SCAN_LEAF_ORDER = 1
+
+# Settings of the speed grade, where it has its own
+ifeq ($(WAU_GRADE),)
+$(error WAU_GRADE names no speed grade)
+endif
+ifneq ($(wildcard $(dir $(DESIGN_CONFIG))grade_$(WAU_GRADE).mk),)
+include $(dir $(DESIGN_CONFIG))grade_$(WAU_GRADE).mk
+endif

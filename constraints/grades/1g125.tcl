@@ -1,0 +1,9 @@
+# Speed grade 1.125 GHz
+set ::wau_grade 1g125
+set ::wau_clk_period 889.0
+
+# Least input delays that the grade budgets apart (ps): the bank's own inputs, the query's east
+# inputs, and the query's west inputs, whose hold delay goes inside the query
+set ::wau_bank_input_min 0.0
+set ::wau_query_east_min 0.0
+set ::wau_query_west_min -30.0
