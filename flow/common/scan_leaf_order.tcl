@@ -11,13 +11,20 @@ source [file join [file dirname [info script]] scan_common.tcl]
 
 set block [ord::get_db_block]
 
+# Cells that placement's repair may put on a link: buffers, delay cells, and inverters, which it
+# inserts in pairs to take a link's SI load off a critical QN net
 proc leaf_buffer_like {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[regexp {^(BUF|HB)} $master] && [$inst findITerm A] ne "NULL"}]
+  return [expr {[regexp {^(BUF|HB|INV)} $master] && [$inst findITerm A] ne "NULL"}]
 }
 
-# SI pins that a net reaches, through the buffers that placement put on a link
-proc leaf_si_loads {net} {
+proc leaf_inverts {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+# SI pins that a net reaches through such cells. An SI pin behind an odd number of inverters would
+# break the chain file's inversion count, so it stops the stage.
+proc leaf_si_loads {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -25,9 +32,13 @@ proc leaf_si_loads {net} {
     }
     set inst [$iterm getInst]
     if {[::scan::is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      if {$inversions % 2} {
+        utl::error FLW 7315 "scan link into [$inst getName] runs through an odd number of inverters"
+      }
       lappend found $inst
     } elseif {[leaf_buffer_like $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend found {*}[leaf_si_loads [[$inst findITerm Y] getNet]]
+      lappend found {*}[leaf_si_loads [[$inst findITerm Y] getNet] \
+        [expr {$inversions + [leaf_inverts $inst]}]]
     }
   }
   return $found
@@ -60,6 +71,7 @@ proc leaf_tail {block chain last_net} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set tail $port
+  set inversions 0
   while {$net ne $last_net} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -70,8 +82,12 @@ proc leaf_tail {block chain last_net} {
     if {$driver eq "NULL" || ![leaf_buffer_like $driver]} {
       utl::error FLW 7313 "scan chain $chain: scan_out is not reached from its last flop through buffers"
     }
+    incr inversions [leaf_inverts $driver]
     set tail [$driver findITerm A]
     set net [$tail getNet]
+  }
+  if {$inversions % 2} {
+    utl::error FLW 7315 "scan chain $chain: an odd number of inverters stands before scan_out"
   }
   return $tail
 }
