@@ -18,9 +18,13 @@ LEVEL_DEFINE_wau_query := LEVEL_WAU_QUERY
 LEVEL_DEFINE_telesto_wau := LEVEL_TELESTO_WAU
 
 # The routed netlist is used when it is at least as new as the chain file. Every placement
-# rewrites the chain file, and an older routed netlist need not match it.
-scan_netlist = $(if $(shell test -f $(BUILD)/$(1)/final.v && ! test $(BUILD)/$(1)/final.v -ot \
-  $(BUILD)/$(1)/scan_chains.txt && echo final),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/placed.v)
+# rewrites the chain file, and an older routed netlist need not match it. A chain file that was
+# regrouped after the clock tree takes the routed netlist whatever the file times say, because
+# the placed netlist keeps the old order and a copy of the release can leave the routed netlist
+# a little older than its chain file.
+scan_routed = $(shell grep -qs 'Written after the clock tree' $(BUILD)/$(1)/scan_chains.txt && echo regrouped; \
+  test -f $(BUILD)/$(1)/final.v && ! test $(BUILD)/$(1)/final.v -ot $(BUILD)/$(1)/scan_chains.txt && echo newer)
+scan_netlist = $(if $(call scan_routed,$(1)),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/placed.v)
 
 # The unit top links its partitions' netlists below its own. Each partition instance takes
 # its chains from the given scan_in bit up, and the top's chain file numbers its own chains
@@ -31,13 +35,19 @@ scan_links_telesto_wau = $(foreach level,wau_bank wau_query, \
   --block $(level):$(call scan_netlist,$(level)):$(BUILD)/$(level)/scan_chains.txt) \
   $(addprefix --instance ,$(SCAN_INSTANCES))
 
-# Bad inputs: the chain that is broken and the chain that is stretched past the limit
+# Bad inputs: the chain that is broken, the chain that is stretched past the limit and the chain
+# whose middle flop trades places in the chain file with the flop two positions on
 SCAN_BROKEN_CHAIN_wau_bank := 1
 SCAN_BROKEN_CHAIN_wau_query := 1
 SCAN_BROKEN_CHAIN_telesto_wau := 28
 SCAN_LONG_CHAIN_wau_bank := 0
 SCAN_LONG_CHAIN_wau_query := 0
 SCAN_LONG_CHAIN_telesto_wau := 36
+SCAN_SWAPPED_CHAIN_wau_bank := 2
+SCAN_SWAPPED_CHAIN_wau_query := 2
+SCAN_SWAPPED_CHAIN_telesto_wau := 36
+scan_middle = $(shell awk -v chain=$(SCAN_SWAPPED_CHAIN_$(1)) '$$1 == chain { count++ } \
+  END { print int(count / 2) }' $(BUILD)/$(1)/scan_chains.txt)
 
 # $(1) work folder, $(2) summary name. Shows the bench's lines, then fails on a bad exit
 # status or when the summary does not report every check passed.
@@ -49,11 +59,12 @@ define sim_verdict
 	  { echo "$(2): no passing summary in $(1)/sim.log"; exit 1; }
 endef
 
-# $(1) level, $(2) work folder, $(3) extra options of the preparation script
+# $(1) level, $(2) work folder, $(3) extra options of the preparation script, $(4) chain file
+# of the level if not the built one
 define scan_sim_run
 	rm -rf $(2) && mkdir -p $(2)
 	$(PYTHON) scripts/scan_prepare.py --netlist $(call scan_netlist,$(1)) \
-	  --chains $(BUILD)/$(1)/scan_chains.txt $(scan_links_$(1)) --out $(2) $(3)
+	  --chains $(or $(4),$(BUILD)/$(1)/scan_chains.txt) $(scan_links_$(1)) --out $(2) $(3)
 	$(call sim_recipe,$(2),scan_tb,$(LEVEL_DEFINE_$(1)),$(2),tests/scan/scan_tb.sv $(2)/netlist.v \
 	  $(MACRO_MODELS_$(1)),$(CELL_MODELS))
 endef
@@ -70,9 +81,11 @@ scan-sim-telesto_wau scan-sim-bad-telesto_wau: $(addprefix final-,wau_bank wau_q
 $(addprefix run-scan-sim-,$(SCAN_LEVELS)): run-scan-sim-%:
 	$(call scan_sim_run,$*,$(SCAN_SIM)/$*)
 	$(call sim_verdict,$(SCAN_SIM)/$*,scan shift)
+	echo "scan-shift-$*-$(GRADE): PASS"
 
 # The shift simulation must fail on the broken chain alone when one of its flops is skipped,
-# and the preparation must refuse a chain of 501 flops.
+# the preparation must refuse a chain of 501 flops, and the simulation must fail on the order of
+# the swapped chain alone, from its middle position.
 $(addprefix scan-sim-bad-,$(SCAN_LEVELS)): scan-sim-bad-%: place-%
 	$(MAKE) --no-print-directory run-scan-sim-bad-$*
 
@@ -89,7 +102,18 @@ $(addprefix run-scan-sim-bad-,$(SCAN_LEVELS)): run-scan-sim-bad-%:
 	  --chains $(SCAN_SIM)/$*_bad/long_chains.txt --out $(SCAN_SIM)/$*_bad/long > $(SCAN_SIM)/$*_bad/long.txt
 	cat $(SCAN_SIM)/$*_bad/long.txt
 	grep -q 'FAIL chain $(SCAN_LONG_CHAIN_$*) has 501 flops, above the limit of 500' $(SCAN_SIM)/$*_bad/long.txt
-	echo "scan-sim-bad-$*: broken chain and long chain caught"
+	awk -v chain=$(SCAN_SWAPPED_CHAIN_$*) -v first=$(call scan_middle,$*) \
+	  '$$1 == chain && $$2 == first { $$2 = first + 2; print; next } \
+	  $$1 == chain && $$2 == first + 2 { $$2 = first } { print }' \
+	  $(BUILD)/$*/scan_chains.txt > $(SCAN_SIM)/$*_bad/swapped_chains.txt
+	$(call scan_sim_run,$*,$(SCAN_SIM)/$*_bad/swapped,,$(SCAN_SIM)/$*_bad/swapped_chains.txt)
+	grep -E '^(scan shift:|chain [0-9]+: .*FAIL)' $(SCAN_SIM)/$*_bad/swapped/sim.log
+	test "$$(cat $(SCAN_SIM)/$*_bad/swapped/sim.status)" != 0
+	first=$(call scan_middle,$*); \
+	  line="^chain $(SCAN_SWAPPED_CHAIN_$*): [0-9]+ flops: FAIL, out of order from position $$first"; \
+	  grep -qE "$$line \(.* acts as position $$((first + 2))\)$$" $(SCAN_SIM)/$*_bad/swapped/sim.log
+	grep -qE '^scan shift: [0-9]+ passed, 1 failed$$' $(SCAN_SIM)/$*_bad/swapped/sim.log
+	echo "scan-sim-bad-$*: broken chain, long chain and swapped flops caught"
 
 # Four-state reset check of the RTL top. The clock gate wrapper instantiates the kit's ICG
 # cell, whose model is taken from the kit.

@@ -124,23 +124,76 @@ module scan_tb;
   initial $fatal(1, "no level given: define LEVEL_WAU_BANK, LEVEL_WAU_QUERY or LEVEL_TELESTO_WAU");
 `endif
 
+  // QN of every chain flop, in chain file order
+  logic flop_state [FLOP_COUNT];
+  `include "flops.svh"
+
   // Every stage inverts, so scan_out shows the stream delayed by the chain length and inverted
   // once for each flop. Before that the output shows the unknown start state and is not compared.
   logic observed [CHAIN_COUNT][CYCLES];
 
+  // After cycle k the flop at position p holds stream cycle k - 1 - p, and its QN shows it
+  // inverted p + 1 times. The walking one reaches each position in a cycle of its own, so a flop
+  // out of place misses in that cycle at the latest.
+  logic stream [CHAIN_COUNT][CYCLES];
+  int   order_miss [CHAIN_COUNT];
+  logic flop_last [FLOP_COUNT];
+  int   flop_change [FLOP_COUNT];
+
+  task automatic check_flops(int cycle);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain] && position < cycle; position++) begin
+        automatic int   flop = CHAIN_FIRST[chain] + position;
+        automatic logic state = flop_state[flop];
+        if (position < order_miss[chain]
+            && state !== (stream[chain][cycle - 1 - position] ^ 1'((position + 1) % 2))) begin
+          order_miss[chain] = position;
+        end
+        // first change between two known states, which the walking one causes
+        if (flop_change[flop] < 0 && !$isunknown(state) && !$isunknown(flop_last[flop])
+            && state !== flop_last[flop]) begin
+          flop_change[flop] = cycle;
+        end
+        flop_last[flop] = state;
+      end
+    end
+  endtask
+
+  function automatic string order_note(int chain);
+    automatic int flop = CHAIN_FIRST[chain] + order_miss[chain];
+    if (flop_change[flop] < 0) begin
+      return $sformatf("out of order from position %0d (%s never shows the walking one)",
+                       order_miss[chain], FLOP_NAME[flop]);
+    end
+    return $sformatf("out of order from position %0d (%s acts as position %0d)", order_miss[chain],
+                     FLOP_NAME[flop], flop_change[flop] - 1 - PREAMBLE - chain);
+  endfunction
+
   initial begin
     automatic int failed = 0;
 
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      order_miss[chain] = CHAIN_LENGTH[chain];
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        stream[chain][cycle] = pattern(chain, cycle);
+      end
+    end
+    for (int flop = 0; flop < FLOP_COUNT; flop++) begin
+      flop_change[flop] = -1;
+      flop_last[flop] = 1'bx;
+    end
+
     // shift
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      scan_in[chain] = pattern(chain, 0);
+      scan_in[chain] = stream[chain][0];
     end
     for (int cycle = 1; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         observed[chain][cycle] = scan_out[chain];
-        scan_in[chain] = pattern(chain, cycle);
+        scan_in[chain] = stream[chain][cycle];
       end
+      check_flops(cycle);
     end
 
     // compare chain by chain
@@ -158,25 +211,29 @@ module scan_tb;
           seen_at = cycle;
           seen_value = observed[chain][cycle];
         end
-        if (cycle >= length && observed[chain][cycle] !== (pattern(chain, cycle - length) ^ invert)) begin
+        if (cycle >= length && observed[chain][cycle] !== (stream[chain][cycle - length] ^ invert)) begin
           mismatches++;
           if (first_miss < 0) begin
             first_miss = cycle;
           end
         end
       end
-      if (mismatches == 0) begin
-        $display("chain %0d: %0d flops, walking one seen after %0d cycles %s: pass", chain, length,
+      if (mismatches == 0 && order_miss[chain] == length) begin
+        $display("chain %0d: %0d flops in order, walking one seen after %0d cycles %s: pass", chain, length,
                  seen_at - PREAMBLE - chain, seen_value ? "not inverted" : "inverted");
+      end else if (mismatches == 0) begin
+        failed++;
+        $display("chain %0d: %0d flops: FAIL, %s", chain, length, order_note(chain));
       end else begin
+        automatic string order = order_miss[chain] < length ? {", ", order_note(chain)} : "";
         failed++;
         if (seen_at < 0) begin
-          $display("chain %0d: %0d flops: FAIL, walking one never seen, %0d mismatches from cycle %0d",
-                   chain, length, mismatches, first_miss);
+          $display("chain %0d: %0d flops: FAIL, walking one never seen, %0d mismatches from cycle %0d%s",
+                   chain, length, mismatches, first_miss, order);
         end else begin
-          $display("chain %0d: %0d flops: FAIL, walking one seen after %0d cycles %s, %0d mismatches from cycle %0d",
+          $display("chain %0d: %0d flops: FAIL, walking one seen after %0d cycles %s, %0d mismatches from cycle %0d%s",
                    chain, length, seen_at - PREAMBLE - chain, seen_value ? "not inverted" : "inverted",
-                   mismatches, first_miss);
+                   mismatches, first_miss, order);
         end
       end
     end
