@@ -39,14 +39,15 @@ set outside [at_mean_arrival clk]
 
 # West side, frame and result streams
 # These ports face the unit's own ports across the top's port buffer and a few microns of wire. The
-# unit gives 360 ps outside for inputs and 400 ps for outputs. The top's part is at most 40 ps on the
-# way in (driver and an RVT BUFx2 into 20 um of wire at the slow corner, derated) and 50 ps on the
-# way out (an RVT BUFx2 driving the 5 fF port load), so the partition sees 400 ps and 450 ps.
+# unit gives 360 ps outside for inputs and 400 ps for outputs. The top's part, which the grade sets,
+# is 40 ps on the way in at 1.125 GHz (driver and an RVT BUFx2 into 20 um of wire at the slow
+# corner, derated) and 60 ps at 1.25 GHz, where the leg also carries the inputs' hold delay, and
+# 50 ps on the way out (an RVT BUFx2 driving the 5 fF port load).
 set west_inputs [get_ports {s_frame_tdata[*] s_frame_tvalid s_frame_tlast m_result_tready}]
 set west_outputs [get_ports {s_frame_tready m_result_tdata[*] m_result_tvalid m_result_tlast}]
-set_input_delay {*}$outside -max 400 $west_inputs
+set_input_delay {*}$outside -max [expr {360 + $::wau_query_leg_in}] $west_inputs
 set_input_delay {*}$outside -min $::wau_query_west_min $west_inputs
-set_output_delay {*}$outside -max 450 $west_outputs
+set_output_delay {*}$outside -max [expr {400 + $::wau_query_leg_out}] $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # The partition keeps the top's west legs short. At 1.125 GHz its inputs may arrive 30 ps before the

@@ -1,7 +1,7 @@
 # Top-level legs of the query partition's stream ports against the partition's west budgets
-# The query partition was closed with 400 ps of input delay and 450 ps of output delay on these
-# ports, where the unit's own budgets are 360 ps and 400 ps, so the top's port buffer and wire may
-# take at most 40 ps on the way in and 50 ps on the way out. Slow corner, setup arrival times.
+# The query partition is closed with the unit's own budgets (360 ps in, 400 ps out) plus the top's
+# share, which the speed grade sets (40 or 60 ps in, 50 ps out), so the top's legs may take at most
+# that share. Slow corner, setup arrival times.
 
 proc fail {message} {
   puts "FAIL query legs: $message"
@@ -15,8 +15,6 @@ foreach name {GRADE DEF SDC LIBS LEFS} {
 }
 set grade $::env(LEGS_GRADE)
 set spef [expr {[info exists ::env(LEGS_SPEF)] ? $::env(LEGS_SPEF) : ""}]
-set budget_in [expr {[info exists ::env(LEGS_BUDGET_IN)] ? $::env(LEGS_BUDGET_IN) : 40.0}]
-set budget_out [expr {[info exists ::env(LEGS_BUDGET_OUT)] ? $::env(LEGS_BUDGET_OUT) : 50.0}]
 foreach path [concat $::env(LEGS_DEF) $::env(LEGS_SDC) $::env(LEGS_LIBS) $::env(LEGS_LEFS) $spef] {
   if {![file isfile $path]} {
     fail "missing input file $path"
@@ -32,6 +30,17 @@ foreach library $::env(LEGS_LIBS) {
 read_def $::env(LEGS_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEGS_SDC)
+
+# The budgets are the speed grade's, which the constraints read, unless the environment sets them
+foreach {side name} {in leg_in out leg_out} {
+  if {[info exists ::env(LEGS_BUDGET_[string toupper $side])]} {
+    set budget_$side $::env(LEGS_BUDGET_[string toupper $side])
+  } elseif {[info exists ::wau_query_$name]} {
+    set budget_$side [set ::wau_query_$name]
+  } else {
+    fail "no budget for the legs $side: the constraints read no speed grade"
+  }
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$spef ne ""} {

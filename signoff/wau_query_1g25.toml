@@ -17,19 +17,19 @@ sdc = ["constraints/grades/1g25.tcl", "constraints/wau_query.shift.sdc"]
 
 # Port budgets. The east side and the resets are registered at the pins, so the top keeps 75% of
 # the cycle on each side. The west ports take the unit's own budgets (360 ps in, 400 ps out) plus
-# the top's port buffer and wire (40 ps in, 50 ps out), and rst_async_n comes from the reset
+# the top's port buffer and wire (60 ps in with the inputs' hold delay on the leg, 50 ps out), and rst_async_n comes from the reset
 # synchronizer just below the partition. The scan ports get half a cycle outside in the functional
 # mode, and every port 30% in the shift mode.
 [[timing.port]]
 name = "s_frame_*"
 modes = ["func"]
-input_ns = [0, 0.400]
+input_ns = [0, 0.420]
 output_ns = [0, 0.450]
 
 [[timing.port]]
 name = "m_result_*"
 modes = ["func"]
-input_ns = [0, 0.400]
+input_ns = [0, 0.420]
 output_ns = [0, 0.450]
 
 [[timing.port]]

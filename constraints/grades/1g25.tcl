@@ -8,3 +8,9 @@ set ::wau_clk_period 800.0
 set ::wau_bank_input_min 20.0
 set ::wau_query_east_min 30.0
 set ::wau_query_west_min 0.0
+
+# The top's share of the query partition's west budgets (ps). With the west inputs' least delay at
+# 0, the top puts their hold delay on its legs: a delay cell and the port buffer come to some 60 ps
+# on the way in at the slow corner.
+set ::wau_query_leg_in 60.0
+set ::wau_query_leg_out 50.0
