@@ -208,7 +208,7 @@ utl::info FLW 963 "Spare cells: $cluster_count clusters, $spare_count spares and
 # buses up to 16 bits, which leaves out its row and leaf data (0 takes every instance of a path).
 # A level without them gets no control clusters.
 set control_paths {u_apb 0 u_reset 0 u_ingest 16}
-set control_tile [expr {round(10.0 * $dbu)}]
+set control_tile [expr {round(7.0 * $dbu)}]
 set control_min_cells 3
 
 set members {}
@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
     [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# One control cluster for each 10 um tile that holds a few control cells, at their mean, moved into
+# One control cluster for each 7 um tile that holds a few control cells, at their mean, moved into
 # the nearest standard-cell region if it falls outside every one
 set tiles {}
 foreach member $members {
