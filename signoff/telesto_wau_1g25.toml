@@ -1,6 +1,6 @@
 # Unit top, with the partitions as hardened blocks, speed grade 1.25 GHz
 include = ["signoff/telesto_wau.shared.toml", "signoff/telesto_wau_1g25.limits.toml"]
-design = "designs/telesto_wau_1g25_1g25.json"
+design = "designs/telesto_wau_1g25.json"
 
 # The merged GDS holds every partition, so the decks and extraction take longer than at a partition
 patience = 3
