@@ -103,12 +103,12 @@ def numbers(text):
     return [float(word) for word in text.split()]
 
 
-def flow_setting(config, name):
+def flow_setting(config, name, grade):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         return None
     result = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(flow_home, "Makefile"),
-                             f"DESIGN_CONFIG={config}", f"print-{name}"],
+                             f"DESIGN_CONFIG={config}", f"WAU_GRADE={grade}", f"print-{name}"],
                             capture_output=True, text=True, cwd=REPO)
     for line in result.stdout.splitlines():
         if line.startswith(name + ":"):
@@ -547,9 +547,9 @@ def check_macros(report, level, design, masters, geometry):
     report.check("macro count", found == expected_count, f"{found} macros, {expected_count} planned")
 
 
-def check_layers(report, level, design, config, geometry):
+def check_layers(report, level, design, config, geometry, grade):
     limit = geometry["unit_top_layer" if level == "telesto_wau" else "partition_top_layer"]
-    setting = flow_setting(config, "MAX_ROUTING_LAYER")
+    setting = flow_setting(config, "MAX_ROUTING_LAYER", grade)
     if setting is None:
         report.fail("routing layers", f"MAX_ROUTING_LAYER of {config} could not be read (is FLOW_HOME set?)")
     else:
@@ -821,6 +821,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
     parser.add_argument("--config", help="flow config of the level (default flow/LEVEL/config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro that is not in the platform")
+    parser.add_argument("--grade", default=os.environ.get("WAU_GRADE", "1g125"),
+                        help="speed grade whose flow settings are read (default WAU_GRADE, else 1g125)")
     parser.add_argument("--verbose", action="store_true", help="print the passing checks too")
     args = parser.parse_args()
 
@@ -848,7 +850,7 @@ def main():
     check_keepouts(report, args.level, design, masters, geometry)
     check_pin_sides(report, args.level, design, geometry)
     check_macros(report, args.level, design, masters, geometry)
-    check_layers(report, args.level, design, config, geometry)
+    check_layers(report, args.level, design, config, geometry, args.grade)
     if args.level == "telesto_wau":
         check_network_tracks(report, design, geometry)
         check_top_regions(report, design, masters, geometry)

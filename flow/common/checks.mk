@@ -81,7 +81,7 @@ scan-sim-telesto_wau scan-sim-bad-telesto_wau: $(addprefix final-,wau_bank wau_q
 $(addprefix run-scan-sim-,$(SCAN_LEVELS)): run-scan-sim-%:
 	$(call scan_sim_run,$*,$(SCAN_SIM)/$*)
 	$(call sim_verdict,$(SCAN_SIM)/$*,scan shift)
-	echo "scan-shift-$*-$(GRADE): PASS"
+	@echo "scan-shift-$*-$(GRADE): PASS"
 
 # The shift simulation must fail on the broken chain alone when one of its flops is skipped,
 # the preparation must refuse a chain of 501 flops, and the simulation must fail on the order of
