@@ -43,11 +43,11 @@ name = "wau_bank"
 lef = "build/wau_bank/abstract/wau_bank.lef"
 gds = "build/wau_bank/final.gds"
 lib = { slow = "build/wau_bank/abstract/wau_bank_slow.lib", typical = "build/wau_bank/abstract/wau_bank_typical.lib", fast = "build/wau_bank/abstract/wau_bank_fast.lib" }
-report = "build/signoff/wau_bank_full"
+report = "build/signoff/wau_bank_full/report.json"
 
 [[macro]]
 name = "wau_query"
 lef = "build/wau_query/abstract/wau_query.lef"
 gds = "build/wau_query/final.gds"
 lib = { slow = "build/wau_query/abstract/wau_query_slow.lib", typical = "build/wau_query/abstract/wau_query_typical.lib", fast = "build/wau_query/abstract/wau_query_fast.lib" }
-report = "build/signoff/wau_query_full"
+report = "build/signoff/wau_query_full/report.json"

@@ -43,11 +43,11 @@ name = "wau_bank"
 lef = "build/1g25/wau_bank/abstract/wau_bank.lef"
 gds = "build/1g25/wau_bank/final.gds"
 lib = { slow = "build/1g25/wau_bank/abstract/wau_bank_slow.lib", typical = "build/1g25/wau_bank/abstract/wau_bank_typical.lib", fast = "build/1g25/wau_bank/abstract/wau_bank_fast.lib" }
-report = "build/1g25/signoff/wau_bank_full"
+report = "build/1g25/signoff/wau_bank_full/report.json"
 
 [[macro]]
 name = "wau_query"
 lef = "build/1g25/wau_query/abstract/wau_query.lef"
 gds = "build/1g25/wau_query/final.gds"
 lib = { slow = "build/1g25/wau_query/abstract/wau_query_slow.lib", typical = "build/1g25/wau_query/abstract/wau_query_typical.lib", fast = "build/1g25/wau_query/abstract/wau_query_fast.lib" }
-report = "build/1g25/signoff/wau_query_full"
+report = "build/1g25/signoff/wau_query_full/report.json"
