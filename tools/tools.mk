@@ -9,6 +9,9 @@ EQCHECK ?= eqcheck
 export OPENROAD_EXE := $(LAYPNR)
 # Timing ECO of the routed database, on the router's own post-route repair
 ROUTE_ECO_SCRIPT := tools/route_eco.tcl
+# The top's hold repair after global routing, with the router's own option against padding
+GLOBAL_ROUTE_HOLD_SCRIPT := tools/global_route_hold.tcl
+export GLOBAL_ROUTE_HOLD_TCL := $(CURDIR)/$(GLOBAL_ROUTE_HOLD_SCRIPT)
 
 # Synthesis
 # The script takes its inputs from the environment. The stages folder guides equivalence.
