@@ -80,6 +80,7 @@ PLACE_SCRIPTS := flow/common/settings.mk flow/common/scan_common.tcl flow/common
 CTS_SCRIPTS := flow/common/settings.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl \
   flow/common/scan_common.tcl flow/common/scan_leaf_order.tcl
 ROUTE_SCRIPTS := flow/common/settings.mk
+ROUTE_SCRIPTS_telesto_wau := $(GLOBAL_ROUTE_HOLD_SCRIPT)
 ECO_SCRIPTS := flow/common/settings.mk flow/common/frame_record.tcl flow/common/vt_recover.tcl $(ROUTE_ECO_SCRIPT)
 FINAL_SCRIPTS := flow/common/settings.mk flow/common/abstract.tcl flow/common/final_report.tcl \
   flow/common/run_figures.py
@@ -173,7 +174,7 @@ run-cts-%:
 # Global route with repair, antenna repair, detailed route and fill cells
 route-%: cts-%
 	$(STAMP) $(BUILD)/$*/.stamp/route $(call flow_results,$*)/5_route.odb "$(GRADE) $(FLOW_DONT_USE)" \
-	  $(GRADE_TCL) $(call flow_results,$*)/4_cts.odb $(call level_scripts,$*) $(ROUTE_SCRIPTS) \
+	  $(GRADE_TCL) $(call flow_results,$*)/4_cts.odb $(call level_scripts,$*) $(ROUTE_SCRIPTS) $(ROUTE_SCRIPTS_$*) \
 	  -- $(MAKE) --no-print-directory run-route-$*
 
 run-route-%:

@@ -26,15 +26,14 @@ proc overflow_tracks {report} {
 # delay on M4 to M6. Long scan_in wires to the first flop of a chain then read some 25 ps faster
 # here, and their hold at the slow corner, whose clock gap grows with insertion, falls short
 # until the ECO. The ends under the tree's hold margin are repaired now, with the constraints read
-# against the built tree, and the ends that meet it are not padded further: with that padding the
-# repair took 770 hold cells at 1.25 GHz where no end missed. The margin covers the routed wires,
-# which read up to 4 ps faster than the router's estimate on these paths.
+# against the built tree, and the ends that meet it are not padded further. The margin covers the
+# routed wires, which read up to 4 ps faster than the router's estimate on these paths.
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(CONSTRAINTS_SDC)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+source $::env(GLOBAL_ROUTE_HOLD_TCL)
 detailed_placement
 
 global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)

@@ -2,7 +2,7 @@
 
 TOP_CTS_SCRIPTS := flow/telesto_wau/config.mk flow/common/scan_leaf_order.tcl \
   $(sort $(wildcard flow/telesto_wau/clock_tree_*.tcl))
-TOP_SCRIPTS := flow/telesto_wau/config.mk $(wildcard flow/telesto_wau/grade_$(GRADE).mk) flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
+TOP_SCRIPTS := flow/telesto_wau/config.mk $(wildcard flow/telesto_wau/grade_$(GRADE).mk) $(GLOBAL_ROUTE_HOLD_SCRIPT) flow/common/geometry.tcl flow/common/unit_geometry.tcl flow/common/scan_common.tcl \
   flow/common/spares.tcl \
   $(filter-out $(TOP_CTS_SCRIPTS),$(sort $(wildcard flow/telesto_wau/*.tcl)))
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
