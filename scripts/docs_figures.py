@@ -971,7 +971,10 @@ def integration_tables(args, provenance, figures):
             rows.append([literal(key), "listed as pending", reason])
     verdicts = ", ".join(f"{level} {provenance.signoff[level][0].get('verdict', '?')}"
                          for level in LEVELS if level in provenance.signoff)
-    body = table(["item", "state", "why"], rows, [22, 16, 62])
+    if rows:
+        body = table(["item", "state", "why"], rows, [22, 16, 62])
+    else:
+        body = "No item is open: the runs report no failing item, and ``signoff/pending`` lists none.\n"
     body += f"\nVerdicts of the last whole runs: {verdicts or 'none found'}.\n"
     write(out, "integration_pending.rst", body, source_line(
         provenance, "``signoff/pending``", *(provenance.signoff_text(level) for level in LEVELS)))
