@@ -99,3 +99,19 @@ trip seen from the ROUND_TRIP register after single-read frames to bank 3 and pr
 against the goal of its sign-off configuration.
 
 .. include:: generated/bus_plan_round_trip.rst
+
+The 1.25 GHz grade
+==================
+
+The 1.25 GHz grade has the same buses, lanes and stations on a layout of its own at 800 ps, and
+its tables below come from its own routed unit and flat timing (``make GRADE=1g25
+docs-figures``). Every leg loses the 89 ps of the shorter period but for the share of a partition's
+port budget inside the partition (Telesto-WAU specification, section Speed grades).
+
+.. include:: generated/1g25/bus_plan_buses.rst
+
+.. include:: generated/1g25/bus_plan_feedthroughs.rst
+
+.. include:: generated/1g25/bus_plan_legs.rst
+
+.. include:: generated/1g25/bus_plan_round_trip.rst

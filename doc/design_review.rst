@@ -9,7 +9,8 @@ review record. DR-15 to DR-18 were found later by working cases through the arch
 written, and each of them held. DR-19 came from the first workload run of the RTL, DR-20 to DR-22
 from the first layouts, DR-23 to DR-31 from the closure runs, and DR-32 and DR-33 from the
 respin of release 1.4, DR-34 from ECO 2, DR-35 from its fold into the RTL, DR-36 from the memory
-clock gates of release 1.6 and DR-37 from the area work of release 1.7. The
+clock gates of release 1.6, DR-37 from the area work of release 1.7, and DR-38 to DR-44 from
+the 1.25 GHz speed grade of release 1.8, DR-38 to DR-41 as the review of that plan gave them. The
 specification carries every fix below. Bench runs are named as in the specification under
 Verification.
 
@@ -389,6 +390,73 @@ Verification.
        aim hold at 5 ps, and the implementation-only minimum delays are gone.
      - whole sign-off of every level at release 1.7 (FLW-7406 in each ECO log), ``make
        eco-frame-bad-wau_bank`` in CI, ``make frame-check`` against release 1.6
+   * - DR-38
+     - A top signed off against the other grade's partitions. The top's levels check and its
+       power find a partition's run by its GDS and module name, so with one layout for both
+       grades the 1.25 GHz top could pass on the 1.125 GHz partition runs, whose power is some
+       3.6 mW lower.
+     - high
+     - One layout per grade, and each top's configuration names its own partitions' whole runs
+       (``report`` under each ``[[macro]]``): ``build/signoff`` for 1.125 GHz, ``build/1g25/signoff``
+       for 1.25 GHz.
+     - release runs of ``telesto_wau`` and ``telesto_wau_1g25`` in one checkout that holds both
+       grades' partition runs (release 1.8 record)
+   * - DR-39
+     - Two grades in one build tree. Every stage wrote ``build/LEVEL`` and was kept while its
+       input files were unchanged, and a period chosen by a variable was in no stamp, so one
+       grade's layout stood for the other's.
+     - high
+     - ``make GRADE=1g25`` builds in ``build/1g25``; the grade's name and its file
+       (``constraints/grades/GRADE.tcl``) are in every stage's stamp, the top reads its partitions'
+       views from its own tree, and the constraints stop when no grade was read.
+     - both grades built one after the other in one checkout, the 1.125 GHz netlists and partition
+       layouts equal to release 1.7's; ``make grade-sdc-bad`` in CI
+   * - DR-40
+     - Own checks and pending rows that do not know the grade. A listed miss of one grade would
+       excuse the other's miss, or fail its passing check, and a 1.25 GHz flat miss had no row.
+     - high
+     - The own checks name the grade in their pending rows (``utilization-LEVEL-GRADE``,
+       ``flat-timing-hold-GRADE``) and in their lines, and read only their own grade's row.
+     - a 1.25 GHz row left the 1.125 GHz check passing and failed the 1.25 GHz one (speed grade
+       record, Separation of the grades)
+   * - DR-41
+     - Budgets derived for 800 ps on a shared layout let the 889 ps sign-off fail, and budgets
+       kept from 889 ps left the 800 ps partitions' registered inputs no room for hold delay
+       (bank +1.9 ps, query -1.9 ps after the ECO) and the query's west inputs' hold cells on
+       setup paths (top -12.8 ps at ``m_result_tready``).
+     - medium
+     - Each grade's budgets hold for its own layout. At 1.25 GHz the bank's own inputs take
+       20 ps and the query's east inputs 30 ps of least delay, in both modes, where the top keeps
+       at least +45 and +80 ps of hold; the query's west inputs take 0 ps in place of -30 ps, and
+       the top's share of their budget is 60 ps in place of 40 ps. The budgets document gives
+       both grades.
+     - whole sign-off of every level of both grades, flat timing of each grade, ``make
+       GRADE=1g25 measure-query-legs``
+   * - DR-42
+     - At 800 ps the bank's cells were 43.8% SLVT after routing in the trial, and 36.7% with the
+       grade's input budgets, over the cap of 35%.
+     - medium
+     - The ECO's threshold recovery moves the SLVT cells with most slack to LVT down to 30%,
+       taking back any swap that costs setup under the ECO's margin.
+     - ``make GRADE=1g25 measure-slvt-wau_bank``, FLW-7410 in the ECO log
+   * - DR-43
+     - Release 1.7's top read -16.1 ps of hold at the slow corner before its ECO, on
+       ``scan_in[33]`` to the first flop of chain 33: the repair after the tree priced the 152 um
+       wire at the average layer, global routing put it on M4 to M6, and no hold repair ran
+       until the ECO.
+     - low
+     - The top's global-route hook repairs hold on the global-route estimate at the tree's 5 ps
+       margin, for the ends under it alone.
+     - the 1.125 GHz top reads +0.2 ps of hold at SS before its ECO, and the 1.25 GHz top +8.9 ps
+       (speed grade record)
+   * - DR-44
+     - The scan shift test checked each chain's length, inversion and membership but not the
+       order of its flops, while the chain files, which a test program is built from, are
+       rewritten after the tree.
+     - medium
+     - The testbench reads every chain flop after each shift cycle and fails a chain whose file
+       order differs from the netlist's.
+     - ``make run-scan-sim-bad-LEVEL`` fails on a chain file with two flops of one chain swapped
 
 Noted items
 ===========

@@ -96,6 +96,37 @@ through the top as wires, so bank 3's chains run from the west edge to its south
 
 .. include:: generated/integration_scan.rst
 
+Speed grades
+============
+
+The block comes in two speed grades from the same RTL, pins and outline: 1.125 GHz (``clk`` at
+889 ps) and 1.25 GHz (800 ps). Each grade is a layout of its own, with its own views, so the chip
+takes the views of the grade it runs at. The pins, pin order, outline, track rules, power mesh,
+reset lengths, scan chains by name and length, and the budgets of the ports towards the chip are
+the same in both grades; the ``clk`` period of the hand-off constraints, the timing views, the
+netlist and the GDS differ. The chip's ``clk`` tree must allow for the insertion delay of the grade
+it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - grade
+     - ``clk`` period
+     - build
+     - hand-off views
+   * - 1.125 GHz
+     - 889 ps
+     - ``make handoff``
+     - ``build/handoff``
+   * - 1.25 GHz
+     - 800 ps
+     - ``make GRADE=1g25 handoff``
+     - ``build/1g25/handoff``
+
+The tables in this note are the 1.125 GHz grade's; ``make GRADE=1g25 docs-figures`` writes the
+1.25 GHz grade's into ``doc/generated/1g25``, which the section 1.25 GHz tables below includes.
+
 Hand-off views and corners
 ==========================
 
@@ -125,3 +156,21 @@ the project's pending list (``signoff/pending``), which holds the reason for eac
 generated again at release.
 
 .. include:: generated/integration_pending.rst
+
+1.25 GHz tables
+===============
+
+The 1.25 GHz grade's pins and budgets, clocks, power, views and corners, from its own layout and
+sign-off runs.
+
+.. include:: generated/1g25/integration_pins.rst
+
+.. include:: generated/1g25/integration_clocks.rst
+
+.. include:: generated/1g25/integration_power.rst
+
+.. include:: generated/1g25/integration_views.rst
+
+.. include:: generated/1g25/integration_corners.rst
+
+.. include:: generated/1g25/integration_pending.rst

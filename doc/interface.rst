@@ -32,14 +32,15 @@ row.
      - 1
      -
      -
-     - 889 ps period
+     - 889 ps period (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
      - none
      -
      - asserted and released asynchronously (the release is synchronized inside), at most
-       889 ps from ``rst_n`` falling to the stream readies and ``m_result_tvalid`` falling
+       one ``clk`` period (889 or 800 ps) from ``rst_n`` falling to the stream readies and
+       ``m_result_tvalid`` falling
    * - ``pclk``
      - in
      - 1

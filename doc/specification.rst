@@ -9,8 +9,8 @@ The tree is held in four identical bank partitions (``wau_bank``). A query parti
 (``wau_query``) splits each frame into masked group reads, sends them to the banks and combines
 the answers. The unit top (``telesto_wau``) packs incoming rows into leaf words, gathers child
 aggregates into parent words, carries the buses between the partitions and holds the APB
-registers. The core runs on ``clk`` at 1.125 GHz (889 ps) in ASAP7, and only the APB slave runs
-on ``pclk``.
+registers. The core runs on ``clk`` at 1.125 GHz (889 ps) in ASAP7, or at 1.25 GHz (800 ps) in the
+faster speed grade (section Speed grades), and only the APB slave runs on ``pclk``.
 
 The ports and registers, and the outcome wherever two requests meet, are given in the Telesto-WAU
 interface. Chip-level notes are in the Telesto-WAU integration notes.
@@ -491,7 +491,7 @@ Clocks and modes
      - ``pclk``
      - case analysis
    * - ``func``
-     - 889 ps
+     - 889 ps (800 ps in the 1.25 GHz grade)
      - 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -996,9 +996,11 @@ a rail). A partition is fed over its own M6 supply pins.
 
 Each memory is charged its Liberty power at the workload's activity plus 4 mW for a
 ``fakeram_256x128`` and 2 mW for the ``fakeregfile_128x64``, and the logic its power at the
-activity of the workload run. At release 1.7 the unit draws 103.5 mW: 21.28 mW in each bank,
-13.20 mW in the query partition and 5.2 mW in the top's own cells (the whole sign-off runs of
-``make signoff`` at commit 1339246).
+activity of the workload run. At release 1.8 the unit draws 103.5 mW at 1.125 GHz: 21.28 mW in
+each bank, 13.20 mW in the query partition and 5.2 mW in the top's own cells. At 1.25 GHz it draws
+107.3 mW (limit 120 mW): 21.86 mW in each bank, 14.27 mW in the query partition and 5.6 mW in the
+top (the whole sign-off runs with ``--record`` of both grades before the release run). The table
+gives the 1.125 GHz grade, and the 1.25 GHz grade in the second line of each level.
 
 .. list-table::
    :header-rows: 1
@@ -1013,20 +1015,35 @@ activity of the workload run. At release 1.7 the unit draws 103.5 mW: 21.28 mW i
      - 0.41%
      - 0.37%
      - 1%
+   * - ``wau_bank``, 1.25 GHz
+     - 21.9
+     - 0.35%
+     - 0.35%
+     - 1%
    * - ``wau_query``
      - 13.2
      - 0.27%
      - 0.25%
+     - 1%
+   * - ``wau_query``, 1.25 GHz
+     - 14.3
+     - 0.25%
+     - 0.26%
      - 1%
    * - ``telesto_wau``
      - 103.5
      - 0.46% (0.44%)
      - 0.52% (0.49%)
      - 2%
+   * - ``telesto_wau``, 1.25 GHz
+     - 107.3
+     - 0.51% (0.50%)
+     - 0.59% (0.58%)
+     - 2%
    * - top and worst partition
      -
-     - 0.87%
-     - 0.90%
+     - 0.87%; 0.86% at 1.25 GHz
+     - 0.90%; 0.94% at 1.25 GHz
      - 3%
 
 The figures are the sign-off IR check's, and in parentheses the own analysis of the same layout,
@@ -1054,15 +1071,22 @@ back a round that loses. The clock tree and the pins stay as they are: the ECO h
 cell and clock net dont_touch during the repair and stops if any clock cell or pin shape differs
 afterwards. Since the ECO covers what routing takes off, the estimate steps aim hold at only 5 ps
 at every level. The hold repair uses the kit's HB delay cells, which the platform's weak-cell
-rule would bar.
+rule would bar. Where a level's grade caps its SLVT share (the bank at 1.25 GHz), the ECO ends with
+a threshold recovery: SLVT cells whose paths keep more than the ECO's setup margin move to LVT,
+those with the most slack first, until the share is met, and a swap that takes the cell's or its
+drivers' paths under the margin is taken back. The flavours share one layout, so no cell moves.
 
-The top is not repaired after global routing. Every net between the west half and s2 or the
-east banks crosses x = 209.8 um in the south strip, which holds 398 horizontal tracks, and the
-repair after global routing split nets there with buffers until some 600 crossed it and the route
-failed. Routing took up to 23 ps of hold off the paths from ``scan_in[0..35]`` to the first flop of
-each chain, which release 1.6 covered with a minimum delay of -15 ps in implementation runs only;
-the ECO now repairs those paths on the routed layout, and the constraints keep the budget of 0 ps
-in every run.
+The top's setup is not repaired after global routing, only its hold. Every net between
+the west half and s2 or the east banks crosses x = 209.8 um in the south strip, which holds 398
+horizontal tracks, and the repair after global routing split nets there with buffers until some
+600 crossed it and the route failed. Global routing takes up to 25 ps off the paths from
+``scan_in[0..35]`` to the first flop of each chain, whose long wires the repair after the tree
+prices at the platform's average layer, and those paths then miss hold at the slow corner, where
+the gap between the reference register's early clock and a late capture leaf grows with the
+insertion delay (``scan_in[33]``: -16.1 ps at release 1.7 before the ECO). The top's global-route
+step therefore repairs hold on the router's estimate for the ends under the 5 ps margin alone,
+without padding the ends that meet it, and the ECO adds its margin on the routed layout. The
+constraints keep the budget of 0 ps in every run.
 
 Each memory clock gate stands beside its macro's clock pin, just outside the halo. Before the
 tree is built the gates' clock pins are taken off the clock net, and afterwards each gate gets a
@@ -1393,7 +1417,7 @@ The control logic is found after global placement, from the placed instances who
 with ``u_apb``, ``u_reset`` or ``u_ingest`` (then ``.`` or ``/``). In the ingest only registers of
 buses up to 16 bits count. This leaves out its 64-bit row register and 512 leaf bits, which are
 datapath, and keeps its phase, counters, pointers and the control group to the query partition.
-Ties, taps and fill cells do not count. The die is cut into 10 um tiles, and each tile with at
+Ties, taps and fill cells do not count. The die is cut into 7 um tiles, and each tile with at
 least three control cells gets one control cluster at the mean of their centres. A mean outside
 every standard-cell region is moved to the nearest point of the nearest region. A cluster then
 lies within about 7 um of most of the cells it serves, so a change that empties it still finds the
@@ -1405,6 +1429,12 @@ slave and the reset synchronizer (``c81`` to ``c87``, from 1 to 35 um east and 1
 and three over the ingest's control (``c88`` to ``c90``, near 76 to 83 um east and 57 to 66 um
 north). Over the slave that adds 21 NAND2, 21 NOR2, 14 AOI21 and 14 AO22 to the grid's, where
 ECO 2 needed 23 NAND or NOR functions and 7 AO22.
+
+The tiles were 10 um up to release 1.7. The 1.25 GHz grade's top placed the slave a little more
+tightly, the 10 um tiles gave five control clusters over it where the 1.125 GHz top had six, and
+ECO 2's draw then left two port buffers at the west edge 15.5 um from the nearest AO22. The 7 um
+tiles give some 14 to 16 control clusters in all, and after the draw the farthest cell of either
+grade lies about 12 um from the nearest spare of each kind.
 
 We size the type with the spare measure. ``make measure-spares-draw`` takes ECO 2's 42 spares by
 kind (6 INV, 9 NAND2, 8 NOR2, 7 AOI21, 7 AO22, 1 XOR2, 2 BUF, 2 flops) from the spares nearest the
@@ -1696,6 +1726,66 @@ first reduce level (one 64-bit add, or one signed compare with its select) must 
 (889 - 240 - 17 - 27 - 10) / 1.05 = 567 ps, wire from the macro pins included. We expect this
 stage to need LVT or SLVT cells at SS. SLVT cells are held to at most 35% of the cells of each
 level.
+
+Speed grades
+------------
+
+The unit is also built at 1.25 GHz (800 ps), from the same RTL, as a second speed grade beside the
+1.125 GHz one. Each grade has its own layout of every level, its own build tree (``build`` and
+``build/1g25``) and its own sign-off configurations (``LEVEL.toml`` and ``LEVEL_1g25.toml``). The
+period and the few budgets that the grades set apart stand in the grade's file under
+``constraints/grades``, which the constraints of both modes read. At 800 ps the budgets above
+become:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - figure
+     - 1.125 GHz
+     - 1.25 GHz
+     - rule
+   * - leg data delay D that meets setup
+     - 795 ps
+     - 710 ps
+     - (period - 17 - 27 - 10) / 1.05
+   * - own input and own output
+     - 222 ps
+     - 200 ps
+     - 25% of the period
+   * - feedthrough
+     - 178 ps
+     - 160 ps
+     - 20% of the period
+   * - least input delay of the bank's own inputs
+     - 0 ps
+     - 20 ps
+     - both modes
+   * - least input delay of the query's east inputs
+     - 0 ps
+     - 30 ps
+     - both modes
+   * - query west inputs, input delay (least)
+     - 400 ps (-30 ps)
+     - 420 ps (0 ps)
+     - 360 ps of the unit plus the top's leg
+   * - query west inputs, pin to register
+     - 414 ps
+     - 310 ps
+     - (period - input delay - 17 - 27 - 10) / 1.05
+   * - SRAM output stage
+     - 567 ps
+     - 482 ps
+     - (period - 240 - 17 - 27 - 10) / 1.05
+
+At 800 ps a registered input keeps 200 ps inside its partition, and hold delay at its pin would
+take what setup needs. The bank's own inputs and the query's east inputs come from registers
+across the top, so the faster grade counts on part of the top's hold slack at those pins (at least
++45 and +80 ps in the first layout at 800 ps) as a least input delay. The query's west inputs take
+their hold delay inside the partition at 1.125 GHz, to keep the top's legs short; at 1.25 GHz that
+delay moves to the top's leg, whose share of the budget grows from 40 to 60 ps. The bank's cells
+are held under the SLVT cap by the ECO's threshold recovery (Clock tree), which moves the SLVT cells
+with slack to spare to LVT down to 30% of the cells.
 
 Verification
 ============

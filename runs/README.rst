@@ -2,7 +2,8 @@ Runs
 ====
 
 One line a run that reached a new stage or decided something. Timing is at the slow corner (SS) with
-5% derates (10% on the kit macros) and 27 ps setup uncertainty at 889 ps; placed figures use ideal
+5% derates (10% on the kit macros) and 27 ps setup uncertainty at 889 ps, or at 800 ps where the
+stage names the 1.25 GHz grade; placed figures use ideal
 clocks and estimated wires. Hold, overflow and DRC stay empty until a clock tree and routing exist.
 Area is cells, taps and macros. Each decisive run has a record beside this file.
 
@@ -537,3 +538,124 @@ Area is cells, taps and macros. Each decisive run has a record beside this file.
      - 61,890
      - 1339246
      - release-1.7
+   * - 2026-12-25
+     - wau_bank
+     - 1.25 GHz trial, release 1.7 flow, ECO reading: SLVT 43.8% over the cap, hold short at wr_data
+     - +12.5
+     - 0
+     - +1.9
+     - 0
+     - n/a
+     - 6,561
+     - 14c0ba1
+     - speed-grade-1g25
+   * - 2026-12-25
+     - wau_query
+     - 1.25 GHz trial, release 1.7 flow, ECO reading: response lanes' window
+     - +4.0
+     - 0
+     - +1.7
+     - 0
+     - n/a
+     - 4,513
+     - 14c0ba1
+     - speed-grade-1g25
+   * - 2026-12-25
+     - telesto_wau
+     - 1.25 GHz trial, release 1.7 flow, ECO reading: m_result_tready into u_query
+     - -12.6
+     - -12.6
+     - +12.1
+     - 0
+     - n/a
+     - 61,874
+     - 14c0ba1
+     - speed-grade-1g25
+   * - 2026-12-25
+     - wau_bank
+     - 1.25 GHz, least input delay 20 ps, threshold recovery to 30% SLVT, sign-off
+     - +19.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,548
+     - 4e37cf0
+     - speed-grade-1g25
+   * - 2026-12-25
+     - wau_query
+     - 1.25 GHz, east inputs 30 ps, west inputs 0 ps with 60 ps for the top's leg, sign-off
+     - +21.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,539
+     - 4e37cf0
+     - speed-grade-1g25
+   * - 2026-12-25
+     - wau_bank
+     - release 1.8 at 1a2f928, 1.125 GHz, layout equal to release 1.7, SIGNOFF PASS, release run PASS
+     - +21.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,531
+     - 1a2f928
+     - release-1.8
+   * - 2026-12-25
+     - wau_query
+     - release 1.8 at 1a2f928, 1.125 GHz, layout equal to release 1.7, SIGNOFF PASS, release run PASS
+     - +18.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,513
+     - 1a2f928
+     - release-1.8
+   * - 2026-12-25
+     - telesto_wau
+     - release 1.8 at 1a2f928, 1.125 GHz, hold repair after global routing, 7 um control tiles, 103.5 mW, SIGNOFF PASS, release run PASS
+     - +45.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 61,928
+     - 1a2f928
+     - release-1.8
+   * - 2026-12-25
+     - wau_bank
+     - release 1.8 at 1a2f928, 1.25 GHz, 30.0% SLVT, SIGNOFF PASS, release run PASS
+     - +19.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,548
+     - 1a2f928
+     - release-1.8
+   * - 2026-12-25
+     - wau_query
+     - release 1.8 at 1a2f928, 1.25 GHz, 53.6%, SIGNOFF PASS, release run PASS
+     - +21.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,539
+     - 1a2f928
+     - release-1.8
+   * - 2026-12-25
+     - telesto_wau
+     - release 1.8 at 1a2f928, 1.25 GHz, 107.3 mW, SIGNOFF PASS, release run PASS
+     - +28.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 61,868
+     - 1a2f928
+     - release-1.8
