@@ -250,9 +250,12 @@ Frames
 
 Frames are accepted only in the query phase, which starts when the partition's build is
 complete. The unit then takes exactly N frames, and frame k belongs to row k. Inside the query
-phase ``s_frame_tready`` drops whenever no context or no output buffer slot is free, for as many
-cycles as needed. A frame with first > last or last >= N is a range error. It produces the
-identity of the operation as its result and sets STATUS bit 1.
+phase the frame split takes frames ahead of the contexts and holds up to four that wait for a
+context and an output buffer slot. ``s_frame_tready`` drops while all four places are full, so
+with ``m_result_tready`` low the unit takes at most 136 frames beyond the results that have left
+(128 slots, four results in flight to the port and four frames in the split). A frame with
+first > last or last >= N is a range error. It produces the identity of the operation as its
+result and sets STATUS bit 1.
 
 Results
 -------
@@ -275,10 +278,11 @@ Build timing
 ------------
 
 The cycle in which ``s_frame_tready`` first rises for a partition follows exactly from the cycles
-in which the unit took that partition's rows. The latencies in this section were measured on the
-RTL by simulation, and every testbench run checks the rise to the cycle against a model of the
-schedule below. Cycle numbers count ``clk`` cycles, a word "taken" in cycle t is on the write bus
-in cycle t+1, and "the gather" is the build gather described in the specification under Build.
+in which the unit took that partition's rows, whatever the output buffer holds. The latencies in
+this section were measured on the RTL by simulation, and every testbench run checks the rise to
+the cycle against a model of the schedule below. Cycle numbers count ``clk`` cycles, a word
+"taken" in cycle t is on the write bus in cycle t+1, and "the gather" is the build gather
+described in the specification under Build.
 
 1. A leaf word can be taken from the second cycle after the one in which its last row (row 4g+3,
    or the partition's last row) was taken. Leaf words are taken in order.
@@ -399,7 +403,8 @@ STATUS
      - sticky, set when a partition is closed at row 4,095 without TLAST
    * - 1
      - range error
-     - sticky, set by a frame with first > last or last >= N
+     - sticky, set by a frame with first > last or last >= N when that frame takes a context,
+       which can be after later frames have been taken (see `Frames`_)
    * - 2
      - TLAST error
      - sticky, set by a frame TLAST other than on frame N-1 or a missing one on frame N-1
@@ -413,7 +418,8 @@ STATUS
        ``s_frame_tvalid`` is high and ``s_frame_tready`` is low, from release 1.5
    * - 8
      - query phase active
-     - read only, high from the completed build to the end of the query phase
+     - read only, high from two cycles after the root word is taken, two cycles before
+       ``s_frame_tready`` first rises, to the end of the query phase
    * - 9
      - build phase active
      - read only, high whenever bit 8 is low, while the unit waits for rows, takes them and
@@ -432,8 +438,9 @@ the last clear. A system that keeps ``m_result_tready`` high never sees it set. 
 1.3 read it as 0.
 
 Bit 4 tells software that a frame has waited at the query port for at least one cycle of the query
-phase since reset or the last clear. Frames held back in the build phase, while the unit keeps
-``s_frame_tready`` low by design, do not set it, nor does a frame stream that is never held back.
+phase since reset or the last clear. Frames held back while bit 9 is high do not set it, but a
+frame still waiting in the two cycles of bit 8 before ``s_frame_tready`` first rises does. A
+frame stream that is never held back does not set it either.
 Releases before 1.5 read it as 0.
 
 ROWS and ROUND_TRIP
@@ -690,8 +697,8 @@ Where requests meet
    * - TLAST on a frame other than N-1, or none on frame N-1
      - STATUS bit 2 is set and nothing else changes
    * - frames after a row overflow, when frame N-1 has no TLAST
-     - frames are accepted and discarded up to and including the next frame with TLAST,
-       with no result and no further error bit
+     - frame N-1 sets STATUS bit 2, and frames are accepted and discarded up to and including
+       the next frame with TLAST, with no result and no further error bit
    * - CTRL written in mid-partition
      - takes effect at the next partition's first row, and reads back the written value at once
    * - CTRL written with op = 3
@@ -704,7 +711,8 @@ Where requests meet
    * - an APB access during or across a core reset
      - completes with ``apb_pslverr`` high and zero data, and a write is dropped
    * - an APB access while ``presetn`` is low
-     - ``apb_pready`` stays low and the access has no effect
+     - ``apb_pready`` stays low while ``presetn`` is low. An access still on the bus when the APB
+       side leaves reset is then performed and completes normally.
    * - a write in flight when ``presetn`` falls
      - may or may not take effect
 

@@ -422,11 +422,12 @@ Frame TLAST and frame overflow
 ------------------------------
 
 A frame TLAST on a frame other than N-1, or a missing TLAST on frame N-1, sets the sticky TLAST
-error and changes nothing else. The one exception follows a row overflow. When the latched
-overflow flag is set and frame N-1 comes without TLAST, the query partition keeps
-``s_frame_tready`` high and discards frames up to and including the next frame with TLAST. These
-frames give no result and set no further error bit. Without this rule, the extra frames of a
-partition of more than 4,096 rows would be taken as the next partition's frames.
+error and changes nothing else. A row overflow adds one rule, and frame N-1 still sets the
+TLAST error. When the latched overflow flag is set and frame N-1 comes without TLAST, the query
+partition keeps ``s_frame_tready`` high and discards frames up to and including the next frame
+with TLAST. These frames give no result and set no further error bit. Without this rule, the
+extra frames of a partition of more than 4,096 rows would be taken as the next partition's
+frames.
 
 Read round trip
 ===============
@@ -649,14 +650,16 @@ cycles and 8 ``clk`` cycles. In the ``func`` mode this is 50 + 3.6 = 53.6 ns. Wi
 10 ns in the ``shift`` mode it is 90 ns.
 
 ``presetn`` must be low for at least 3 ``pclk`` periods (30 ns). The assertion clears both
-stages of its synchronizer at once, so the APB side is reset
-and ``req`` drops without waiting for a ``pclk`` edge. Within 4 ``clk`` cycles (3.6 ns) the core
-side sees ``req`` low and drops ``ack``. The APB side's ack synchronizer stays clear until the
-APB side leaves reset, at least 30 ns plus one ``pclk`` period after the assertion, so ``ack``
-is long low by then and a stale acknowledge cannot complete the first access. With the two
-edges of the synchronizer's release, the two unreset flops of the core-reset flag also see at
-least four ``pclk`` edges before the APB side takes an access, so they hold the flag's state by
-then.
+stages of its synchronizer at once, which closes ``apb_pready`` at once and holds the APB side's
+registers in their synchronous reset. ``req`` is one of them, so it is low from the first
+``pclk`` edge after the assertion, and within 4 ``clk`` cycles (3.6 ns) of that edge the core
+side sees ``req`` low and drops ``ack``. The APB side's ack synchronizer has no clear and keeps
+sampling ``ack``. A new access starts only once the ack synchronizer shows ``ack`` low, so a
+stale acknowledge cannot complete the first access after the release. The APB side leaves reset
+at the second ``pclk`` edge after ``presetn`` rises, so with 3 periods low the synchronizer
+shows ``ack`` low by then and the first access starts without waiting. With the two edges of
+the synchronizer's release, the two unreset flops of the core-reset flag also see at least four
+``pclk`` edges before the APB side takes an access, so they hold the flag's state by then.
 
 Scan
 ====

@@ -1,8 +1,8 @@
 // APB slave and the unit's control and status registers.
 // The pclk side holds each access in registers and passes it to the core side with a
-// four-phase request and acknowledge through two-flop synchronizers. A pclk-side flag, set
-// at once by the core reset and released through a synchronizer, ends any waiting access
-// with an error, so an access never hangs or returns stale data across a core reset.
+// four-phase request and acknowledge through two-flop synchronizers. A pclk-side flag, set at
+// once by the core reset and released through a synchronizer, ends any waiting access with an
+// error, so an access never hangs or returns stale data across a core reset while clk runs.
 module wau_apb
   import wau_pkg::*;
 (
