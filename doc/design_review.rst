@@ -495,7 +495,7 @@ These were noted in the review without a failing case worked through.
      - hold at the fast corner in the top and flat timing runs
    * - N-06
      - ``apb_pready`` has no time-out if ``clk`` stops.
-     - No change, since APB has no time-out. The access waits until ``clk`` runs again, and the
+     - No change, since APB has no time-out. The access can wait until ``clk`` runs again, and the
        Telesto-WAU integration notes (section Clocks) require ``clk`` to run for APB access.
      - ``+test=apb_reset`` ends waiting accesses by ``rst_n``. A stopped ``clk`` is not
        simulated.

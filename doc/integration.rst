@@ -55,7 +55,7 @@ leaves it. The block balances its own tree from the ``clk`` pin. The chip's tree
 insertion delay below, which the block's Liberty views also carry per corner.
 
 ``clk`` must run, with a period of at most 10 ns, whenever the block is accessed over APB. While
-``clk`` is stopped an APB access waits with ``apb_pready`` low, during a core reset too, and it
+``clk`` is stopped an APB access can wait with ``apb_pready`` low, during a core reset too, and it
 completes once ``clk`` runs.
 
 .. include:: generated/integration_clocks.rst
