@@ -1886,6 +1886,11 @@ Reset tests
      - ``apb``, ``apb_reset``
      - an APB read set up in the first ``pclk`` cycle completes without ``apb_pslverr`` and
        returns ID
+   * - ``rst_n`` alone in the cycle after a row is taken, with TLAST high at the idle row port
+     - ``tlast_reset_tb``, three runs
+     - no frame taken and ROWS at 0 before the next partition's rows, ``s_frame_tready`` rising
+       at least 30 cycles after them and in the cycle that Build timing gives for N = 1 and
+       N = 271, every result of that partition
    * - ``rst_n`` alone at its minimum length from a random start
      - ``reset_min``
      - power-up with the APB side still unreset, then every check above on the traffic that
@@ -1925,6 +1930,13 @@ and the other banks' traffic on the feedthrough lanes, cycle for cycle as in the
 supplies the activity for the bank's power. Its random runs (``+seed=1`` to ``+seed=3``) meet
 reads with build writes in the same cycle and back to back so that the request queue fills. The
 unit never sends a read beside a build write, so only these runs reach the queue's wait path.
+
+A second bench of the unit (``tlast_reset_tb`` in ``tests/tlast_reset``) pulls ``rst_n`` in the
+cycle after a row is taken while the row source leaves TLAST high with ``s_row_tvalid`` low, a
+case that ``wau_tb`` never reaches because it offers a row in the first cycle after every reset.
+It is an extra bench of the unit's sign-off configurations, so the coverage and mutant checks run
+it, and ``make tlast-reset-bad`` shows that it fails on an ingest whose input register keeps its
+valid bit through reset.
 
 Besides the testbenches, two short checks of our own run in CI. The scan shift simulation pushes a
 walking one and an alternating pattern through every chain of a placed netlist in the ``shift``

@@ -9,6 +9,16 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# A core reset in the cycle after a row is taken, with TLAST left high at the idle row port
+[[extra_bench]]
+top = "tlast_reset_tb"
+files = ["tests/tlast_reset/tlast_reset_tb.sv"]
+plusargs = [
+    "+rows_a=7 +tlast_a=1 +rows_b=9 +seed=1 +verilator+rand+reset+2",
+    "+rows_a=3 +tlast_a=0 +rows_b=1 +seed=2 +verilator+rand+reset+2",
+    "+rows_a=1 +tlast_a=1 +rows_b=271 +seed=3 +verilator+rand+reset+2",
+]
+
 # Clock-domain crossings of the APB slave
 [[crossing]]
 scheme = "synchroniser"

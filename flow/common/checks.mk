@@ -140,6 +140,33 @@ xcheck-bad:
 	grep -q '^FAIL s_row_tready: unknown' $(XCHECK_DIR)/bad/sim.log
 	echo "xcheck-bad: missing reset of $(XCHECK_BAD_REGISTER) caught"
 
+# The bench of a core reset in the cycle after a row is taken, in four states on the RTL and on
+# a copy whose ingest input register keeps its valid bit through reset. That copy must fail, since
+# the row taken before rst_n then comes back as a build of its own.
+TLAST_RESET_DIR := $(BUILD)/tlast_reset
+TLAST_RESET_SOURCES = $(RTL_telesto_wau) sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
+  tests/tlast_reset/tlast_reset_tb.sv
+TLAST_RESET_BAD_SOURCE := rtl/top/wau_ingest.sv
+TLAST_RESET_BAD_REGISTER := in_valid_q
+
+.PHONY: tlast-reset-bad
+tlast-reset-bad:
+	rm -rf $(TLAST_RESET_DIR)
+	$(call sim_recipe,$(TLAST_RESET_DIR)/rtl,tlast_reset_tb,,,$(TLAST_RESET_SOURCES),$(XCHECK_CELLS))
+	grep -E '^(tlast_reset:|ERROR|BENCH)' $(TLAST_RESET_DIR)/rtl/sim.log
+	test "$$(cat $(TLAST_RESET_DIR)/rtl/sim.status)" = 0
+	grep -qx 'BENCH PASS' $(TLAST_RESET_DIR)/rtl/sim.log
+	! grep -qE '^(ERROR|BENCH FAIL)' $(TLAST_RESET_DIR)/rtl/sim.log
+	$(PYTHON) scripts/xcheck_mutant.py --source $(TLAST_RESET_BAD_SOURCE) --register $(TLAST_RESET_BAD_REGISTER) \
+	  --out $(TLAST_RESET_DIR)/bad/$(notdir $(TLAST_RESET_BAD_SOURCE))
+	$(call sim_recipe,$(TLAST_RESET_DIR)/bad,tlast_reset_tb,,,$(filter-out $(TLAST_RESET_BAD_SOURCE),\
+	  $(TLAST_RESET_SOURCES)) $(TLAST_RESET_DIR)/bad/$(notdir $(TLAST_RESET_BAD_SOURCE)),$(XCHECK_CELLS))
+	grep -E '^(tlast_reset:|ERROR|BENCH)' $(TLAST_RESET_DIR)/bad/sim.log | head -8
+	grep -q '^BENCH FAIL' $(TLAST_RESET_DIR)/bad/sim.log
+	grep -q 'frames taken with no row sent since the reset' $(TLAST_RESET_DIR)/bad/sim.log
+	grep -q 'APB read of 008: 00000001' $(TLAST_RESET_DIR)/bad/sim.log
+	echo "tlast-reset-bad: passes on the RTL, and the missing reset of $(TLAST_RESET_BAD_REGISTER) is caught"
+
 # The APB slave's decoded access strobes, kept as named nets so that a change in the metal layers
 # can tap them. Each must be present by name in the synthesized netlist and in the routed one (the
 # placed one before routing).
